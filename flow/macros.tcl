@@ -44,7 +44,51 @@ set channel_width [expr {$slot - $sram_width}]
 if {$channel_width < 6.0} {
   utl::error FLW 32 "write channel of $channel_width um is under 6 um"
 }
+# The SRAM's pins are M4 rectangles on its west edge, all at one offset from
+# the M4 track pitch. Each SRAM stands as close to its core edge as puts those
+# pin centres on M4 tracks: a pin between tracks gets access vias that the
+# detailed router leaves unconnected (DRT-0206, port 0 in the first routing).
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_grid [$block findTrackGrid $m4]
+set m4_tracks [$m4_grid getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
+set height_dbu [$master getHeight]
+set pin_offsets {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[[$geometry getTechLayer] getName] ne "M4"} {
+        utl::error FLW 34 "SRAM pin [$mterm getName] is not on M4"
+      }
+      set centre [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
+      dict set pin_offsets [expr {$centre % $m4_pitch}] [$mterm getName]
+    }
+  }
+}
+if {[dict size $pin_offsets] != 1} {
+  utl::error FLW 35 "SRAM pin centres lie at [dict size $pin_offsets] offsets from the M4 pitch"
+}
+set pin_offset [lindex [dict keys $pin_offsets] 0]
+# the smallest step from the core edge into the core that puts the pins on tracks
+proc track_step {pin_y} {
+  upvar m4_origin origin m4_pitch pitch
+  return [expr {(($pin_y - $origin) % $pitch + $pitch) % $pitch}]
+}
+set north_y [expr {[$core yMax] - $height_dbu}]
+set north_step [track_step [expr {$north_y + $height_dbu - $pin_offset}]]
+set north_y [expr {$north_y - $north_step}]
+set south_step [expr {(-[track_step [expr {[$core yMin] + $pin_offset}]] % $m4_pitch + $m4_pitch) % $m4_pitch}]
+set south_y [expr {[$core yMin] + $south_step}]
+
 set report [open $::env(STAGE_DIR)/macros.rpt w]
+puts $report [format "M4 tracks from %.3f um at %.3f um; SRAM pins %.3f um above a track multiple" \
+  [ord::dbu_to_microns $m4_origin] [ord::dbu_to_microns $m4_pitch] [ord::dbu_to_microns $pin_offset]]
+puts $report [format "north row %.3f um below the core edge, south row %.3f um above it" \
+  [ord::dbu_to_microns $north_step] [ord::dbu_to_microns $south_step]]
 puts $report [format "slot %.3f um, channel %.3f um" $slot $channel_width]
 for {set column 0} {$column < 8} {incr column} {
   set east [expr {$band_start + ($column + 1) * $slot}]
@@ -53,13 +97,12 @@ for {set column 0} {$column < 8} {incr column} {
   foreach port {0 1} {
     set inst [dict get $srams $port $column]
     if {$port == 0} {
-      set y [expr {$core_top - $sram_height}]
+      set y [ord::dbu_to_microns $north_y]
       set orientation MX
     } else {
-      set y $core_bottom
+      set y [ord::dbu_to_microns $south_y]
       set orientation R0
     }
-    set y [expr {round($y * 1000.0) / 1000.0}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
@@ -69,12 +112,26 @@ for {set column 0} {$column < 8} {incr column} {
   }
 }
 
-# flush with the core edges
+# within one M4 pitch of the core edges, every pin on an M4 track
 foreach column [dict keys [dict get $srams 0]] {
-  set north [[dict get $srams 0 $column] getBBox]
-  set south [[dict get $srams 1 $column] getBBox]
-  if {[$north yMax] != [$core yMax] || [$south yMin] != [$core yMin]} {
-    utl::error FLW 33 "column $column is not flush with the core edges"
+  set north [dict get $srams 0 $column]
+  set south [dict get $srams 1 $column]
+  set north_gap [expr {[$core yMax] - [[$north getBBox] yMax]}]
+  set south_gap [expr {[[$south getBBox] yMin] - [$core yMin]}]
+  if {$north_gap < 0 || $north_gap >= $m4_pitch || $south_gap < 0 || $south_gap >= $m4_pitch} {
+    utl::error FLW 33 "column $column is not within one M4 pitch of the core edges"
+  }
+  foreach inst [list $north $south] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[track_step $centre] != 0} {
+        utl::error FLW 36 "pin [$iterm getName] of [$inst getName] is off the M4 tracks"
+      }
+    }
   }
 }
 
