@@ -68,8 +68,32 @@ foreach sram_x $columns {
 # M6 pairs every 5.4 um; the SRAM grid below replaces them over the SRAMs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps and the M8 and M9 mesh
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# M7 pairs every 10.8 um over the west and east regions. Over the band each
+# write channel and each SRAM column gets a pair of its own, centred on it:
+# at the regular pitch some SRAMs had only a VDD strap above them, and their
+# VSS current ran down the M5 straps to the nearest M6 pair outside (7.9% drop
+# at the first whole sign-off run).
+set m7_pitch 10.8
+set m7_width 0.544
+set m7_spacing 0.544
+set m7_pair [expr {2 * $m7_width + $m7_spacing}]
+set west_count [expr {int(($band_start - $core_left - 2.0 - $m7_pair - 1.0) / $m7_pitch) + 1}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset 2.0 -number_of_straps $west_count
+set east_offset [expr {ceil(($band_end + 1.0 - $core_left) / 0.064) * 0.064}]
+set east_count [expr {int(($core_right - $core_left - $east_offset - $m7_pair) / $m7_pitch) + 1}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset $east_offset -number_of_straps $east_count
+foreach sram_x $columns {
+  set channel_centre [expr {$sram_x - $channel_width / 2.0}]
+  foreach centre [list $channel_centre [expr {$sram_x + $sram_width / 2.0}]] {
+    set offset [expr {round(($centre - $m7_pair / 2.0 - $core_left) / 0.064) * 0.064}]
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+      -offset $offset -number_of_straps 1
+  }
+}
+
+# the M8 and M9 mesh
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 19.44 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 19.44 -offset 3.0
 
@@ -93,6 +117,41 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# Every SRAM has a VDD and a VSS strap on M7 wholly above it, which its M6
+# pairs join.
+proc check_sram_m7 {} {
+  global sram_master
+  set block [ord::get_db_block]
+  set straps {VDD {} VSS {}}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+          dict lappend straps $net_name [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    foreach net_name {VDD VSS} {
+      set found 0
+      foreach strap [dict get $straps $net_name] {
+        if {[lindex $strap 0] >= [$bbox xMin] && [lindex $strap 1] <= [$bbox xMax]} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        utl::error FLW 41 "SRAM [$inst getName] has no $net_name strap on M7 above it"
+      }
+    }
+  }
+}
+check_sram_m7
 
 check_supplies
 check_macros
