@@ -27,11 +27,13 @@ set channel [open $report_file a]
 puts $channel "global route"
 close $channel
 report_corner_slack $report_file
-# A setup margin of 10 ps covers the difference between the global routes
-# and the detailed ones.
-repair_design
+# Margins cover the difference between the global routes and the extracted
+# detailed ones. In the first whole sign-off run, repair without a slew
+# margin left 8 pins up to 3.7% over the 320 ps slew limit, and a 5 ps hold
+# margin left 1.6 ps of hold slack at FF after extraction.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 
 # The resizer keeps the routes of the nets it changes; only the nets of the
 # cells that legalization moves are routed again.
