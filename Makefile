@@ -28,7 +28,7 @@ export YOSYS_MAX_THREADS := $(THREADS)
 RTL_FILES := $(shell python3 flow/design_files.py $(DESIGN_JSON) files)
 OPENROAD_COMMON := flow/common.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl
 
-.PHONY: all synth floorplan pins macros pdn place cts route final signoff clean-flow FORCE
+.PHONY: all synth floorplan pins macros pdn place cts route eco final views signoff clean-flow FORCE
 all: place
 
 # A stage reruns when the hash of its inputs and settings changes. The stamp
@@ -121,26 +121,59 @@ $(FLOW_DIR)/route/txc.odb: $(FLOW_DIR)/route/inputs.sha256
 	$(call run_stage,route,CTS_ODB=$(FLOW_DIR)/cts/txc.odb $(OPENROAD) flow/route.tcl)
 route: $(FLOW_DIR)/route/txc.odb
 
+# ECO on the routed database: slew, capacitance and hold by extracted
+# parasitics, with the touched nets routed again
+ECO_SLEW_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
+export ECO_SLEW_MARGIN ECO_HOLD_MARGIN
+$(FLOW_DIR)/eco/inputs.sha256: $(FLOW_DIR)/route/txc.odb FORCE
+	$(call content_stamp,$< flow/eco.tcl flow/extract.tcl $(OPENROAD_CORNERS),\
+	  $(VT_LIST) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN))
+$(FLOW_DIR)/eco/txc.odb: $(FLOW_DIR)/eco/inputs.sha256
+	$(call run_stage,eco,ROUTED_ODB=$(FLOW_DIR)/route/txc.odb $(OPENROAD) flow/eco.tcl)
+eco: $(FLOW_DIR)/eco/txc.odb
+
 # fill, views, parasitics and GDS
-$(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/route/txc.odb FORCE
+$(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/eco/txc.odb FORCE
 	$(call content_stamp,$< flow/final.tcl flow/stream.py flow/layout_picture.py $(OPENROAD_CORNERS),$(VT_LIST))
 $(FLOW_DIR)/final/txc.odb: $(FLOW_DIR)/final/inputs.sha256
-	$(call run_stage,final,ROUTED_ODB=$(FLOW_DIR)/route/txc.odb $(OPENROAD) flow/final.tcl)
+	$(call run_stage,final,ROUTED_ODB=$(FLOW_DIR)/eco/txc.odb $(OPENROAD) flow/final.tcl)
 $(FLOW_DIR)/final/txc.gds: $(FLOW_DIR)/final/txc.odb
 	$(call run_stage,gds,$(PYTHON_EXE) flow/stream.py $(@D)/txc.def $@)
 $(FLOW_DIR)/final/layout.png: $(FLOW_DIR)/final/txc.gds
 	$(call run_stage,layout-picture,$(PYTHON_EXE) flow/layout_picture.py $< $@)
 final: $(FLOW_DIR)/final/txc.odb $(FLOW_DIR)/final/txc.gds $(FLOW_DIR)/final/layout.png
 
+# hand-off views: abstract LEF and Liberty at each corner, each corner in a
+# session of its own; the netlist, SPEF and GDS are the final stage's
+VIEWS_DIR := $(FLOW_DIR)/views
+$(VIEWS_DIR)/inputs.sha256: $(FLOW_DIR)/final/txc.odb FORCE
+	$(call content_stamp,$< $(FLOW_DIR)/final/txc.spef flow/views.tcl $(OPENROAD_COMMON),$(VT_LIST))
+$(VIEWS_DIR)/txc_slow.lib: $(VIEWS_DIR)/inputs.sha256
+	$(call run_stage,views-slow,VIEW_CORNER=slow FINAL_ODB=$(FLOW_DIR)/final/txc.odb \
+	  FINAL_SPEF=$(FLOW_DIR)/final/txc.spef $(OPENROAD) flow/views.tcl)
+$(VIEWS_DIR)/txc_fast.lib: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_DIR)/txc_slow.lib
+	$(call run_stage,views-fast,VIEW_CORNER=fast FINAL_ODB=$(FLOW_DIR)/final/txc.odb \
+	  FINAL_SPEF=$(FLOW_DIR)/final/txc.spef $(OPENROAD) flow/views.tcl)
+views: $(VIEWS_DIR)/txc_slow.lib $(VIEWS_DIR)/txc_fast.lib
+
 include flow/checks.mk
 include flow/own_checks.mk
 
-# every stage from this checkout, then the whole sign-off run
-signoff: final
-	signoff run signoff/txc.toml -j $(THREADS)
+# Every stage from this checkout, the whole sign-off run, then the project's
+# own checks on the final database. All of them run; any failure fails the
+# target.
+FINAL_CHECKS := OWN_CHECK_ODB=$(FLOW_DIR)/final/txc.odb FOUR_STATE_NETLIST=$(FLOW_DIR)/final/txc.v \
+  BUS_PLAN_ODB=$(FLOW_DIR)/final/txc.odb
+signoff: final views
+	@status=0; \
+	$(MAKE) pin-order $(FINAL_CHECKS) || status=1; \
+	signoff run signoff/txc.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks $(FINAL_CHECKS) || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/pins $(FLOW_DIR)/macros $(FLOW_DIR)/pdn $(FLOW_DIR)/place \
-	  $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final
+	  $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/final $(VIEWS_DIR)
 
 FORCE:
