@@ -30,3 +30,10 @@ measure-bus-plan:
 own-checks: scan-shift-sim four-state-sim measure-layout check-bus-plan
 
 .PHONY: scan-shift-sim four-state-sim measure-layout check-bus-plan measure-bus-plan own-checks
+
+# the pin order and die outline of a database, for the RTL freeze record
+pin-order:
+	@mkdir -p $(OWN_CHECK_DIR)
+	DATABASE=$(OWN_CHECK_ODB) OUT=$(OWN_CHECK_DIR)/pin_order.csv openroad -exit -no_init scripts/pin_order.tcl
+
+.PHONY: pin-order
