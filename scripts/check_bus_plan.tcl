@@ -28,10 +28,17 @@ if {[catch {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set source [open $::env(PLAN)]
-  set header [split [string trim [gets $source]] ,]
+  # lines that start with # are comments
+  set header {}
+  while {[gets $source line] >= 0} {
+    if {![string match "#*" $line]} {
+      set header [split [string trim $line] ,]
+      break
+    }
+  }
   set rows {}
   while {[gets $source line] >= 0} {
-    if {[string trim $line] eq ""} continue
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
     set row {}
     foreach key $header value [split $line ,] {
       dict set row $key [string trim $value]
@@ -225,31 +232,36 @@ foreach row $rows {
   lassign [segment_nets $from] nets repeaters spans
   report 1 "$name stations" [format "%d and %d instances or pins, centres (%.1f, %.1f) and (%.1f, %.1f) um" \
     [llength $from] [llength $to] $x0 $y0 $x1 $y1]
-  lappend measured [dict merge $row [dict create repeaters $repeaters span_um [format %.1f $span] \
-    length_um [format %.1f [expr {$spans / $width}]]]]
+  # routed length a bit on a routed database, else the half-perimeter estimate
+  set total 0.0
+  set used {}
+  if {$routed} {
+    foreach net $nets {
+      lassign [wire_figures $net] length layers
+      set total [expr {$total + $length}]
+      foreach layer $layers {
+        if {$layer ni $used} { lappend used $layer }
+      }
+    }
+    set per_bit [expr {$total / $width}]
+  } else {
+    set per_bit [expr {$spans / $width}]
+  }
+  set measured_row [dict merge $row [dict create repeaters $repeaters span_um [format %.1f $span] \
+    length_um [format %.1f $per_bit]]]
+  if {$routed} {
+    dict set measured_row layers [join [lsort -dictionary $used] " "]
+  }
+  lappend measured $measured_row
   if {[info exists ::env(MEASURE)]} continue
   if {!$routed} continue
 
   # repeaters, layers and routed length a bit
   report [expr {$repeaters == [dict get $row repeaters]}] "$name repeaters" \
     "$repeaters buffers and inverters, [dict get $row repeaters] planned"
-  set total 0.0
-  set used {}
-  foreach net $nets {
-    lassign [wire_figures $net] length layers
-    set total [expr {$total + $length}]
-    foreach layer $layers {
-      if {$layer ni $used} { lappend used $layer }
-    }
-  }
-  set allowed [split [dict get $row layers] " "]
-  set outside {}
-  foreach layer $used {
-    if {$layer ni $allowed} { lappend outside $layer }
-  }
-  report [expr {[llength $outside] == 0}] "$name layers" \
-    "wires on [lsort $used], planned [dict get $row layers]"
-  set per_bit [expr {$total / $width}]
+  set planned_layers [lsort -dictionary [split [dict get $row layers] " "]]
+  report [expr {[lsort -dictionary $used] eq $planned_layers}] "$name layers" \
+    "wires on [lsort -dictionary $used], planned exactly $planned_layers"
   set planned [dict get $row length_um]
   report [expr {$planned > 0 && abs($per_bit - $planned) <= 0.1 * $planned}] "$name length" \
     [format "%.1f um routed a bit over %d nets, %.1f um planned, within 10%%" $per_bit [llength $nets] $planned]
@@ -257,6 +269,8 @@ foreach row $rows {
 
 if {[info exists ::env(MEASURE)]} {
   set out [open $::env(MEASURE) w]
+  puts $out "# bus plan rows with the figures of [file tail [file dirname $::env(DATABASE)]]/[file tail $::env(DATABASE)],"
+  puts $out "# written by scripts/check_bus_plan.tcl (make measure-bus-plan)"
   puts $out [join $header ,]
   foreach row $measured {
     puts $out [join [lmap key $header { dict get $row $key }] ,]

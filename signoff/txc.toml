@@ -85,6 +85,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 32 chains after global placement, so the synthesized netlist has the scan ports tied off"
 
+# The pin order and die outline of the RTL freeze, written from the final
+# database by make pin-order, which make signoff runs first
+[[rebuilt]]
+committed = "runs/rtl-freeze-pins.csv"
+built = "build/own_checks/pin_order.csv"
+
 # The SRAM Liberty states its own power, which is larger than the 1.2 mW
 # estimate, so no macro power is added on top of it.
 [power]
@@ -116,3 +122,11 @@ build = "openroad -exit -no_init tests/faults/scan_enable_cut.tcl"
 command = "make scan-shift-sim OWN_CHECK_ODB=build/flow/place/txc.odb"
 says = "FAIL chain 17:"
 needs = ["build/flow/place/txc.odb"]
+
+# needs the routed layout, so it runs only in a release run
+[[fault]]
+patch = "tests/faults/bus_plan_station.patch"
+command = "make check-bus-plan BUS_PLAN_ODB=build/flow/final/txc.odb"
+says = "FAIL read, port 0, read station 1 to read station 2 stations"
+needs = ["build/flow/final/txc.odb"]
+release = true
