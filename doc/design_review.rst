@@ -42,8 +42,8 @@ marked open.
      - Every gate's enable includes its domain's reset; valid bits are on
        ungated flops.
      - ``core_reset``, ``axi_reset`` (every counter and entry read back after
-       reset in mid-traffic); four-state simulation (open until the netlist
-       simulation runs)
+       reset in mid-traffic); four-state simulation of the final netlist (run
+       full-pass-2: every control output known after both resets)
    * - R4
      - Rewriting an entry by disabling it lets an SOF through as OTHER, so fill
        is inserted inside a frame; a fill block written in halves is inserted
@@ -82,22 +82,24 @@ marked open.
      - One M5 VDD and VSS pair in every channel, placed by query at the
        column's x.
      - power grid stage (check_power_grid fails the stage); sign-off grid and
-       ir (open)
+       ir (run full-pass-2: VDD 1.55%, VSS 1.20%). Run full-pass-1 found a
+       related fault of the M7 pitch over the SRAMs, fixed in the grid.
    * - R9
      - SRAM hold at FF is not met by an early tap alone, and register buffers
        that carry the SRAM clock pins move the port registers' arrival.
      - moderate
      - Own clock buffer per SRAM from an early tap; one delay cell per SRAM
        input budgeted.
-     - sign-off hold at FF and port-register skew (open: clock tree not built
-       yet)
+     - sign-off hold at FF and port-register skew (run full-pass-2: hold
+       +5.9 ps at FF on an SRAM data input, port skew 34.8 ps at SS)
    * - R10
      - The SRAM Liberty states about 2.7 mW at 1 GHz, not 1.2 mW; straps sized
        for 1.2 mW fail the 3% limit.
      - moderate
      - IR is judged with the Liberty's own figure; straps over the band are
        sized for it.
-     - sign-off ir (open)
+     - sign-off ir (run full-pass-2: 1.55% at most, with the SRAMs' Liberty
+       power)
    * - R11
      - The kit's behavioural SRAM ORs each write into the old word, so a run
        past 256 entries fails once the buffer wraps.

@@ -49,3 +49,23 @@ that gives the figure was not reached.
      - not reached
      - 38,283 placed cells, 56%
      - `first-pass-route <first-pass-route.rst>`_
+   * - full-pass-1
+     - 3aad30e
+     - GDS and the whole sign-off: FAIL on ir, electrical, record
+     - +19.7
+     - 0
+     - +16.2 SS, +1.6 FF
+     - 0
+     - 0 router; DRC 0 on 51 of 253 windows
+     - 38,205 placed cells
+     - `full-pass <full-pass.rst>`_
+   * - full-pass-2
+     - 1aa5ae8
+     - GDS and the whole sign-off: FAIL on record only
+     - +17.9
+     - 0
+     - +19.2 SS, +5.9 FF
+     - 0
+     - 0 router; DRC 0 on 51 of 253 windows
+     - 38,411 placed cells, 55.7%
+     - `full-pass <full-pass.rst>`_
