@@ -20,10 +20,11 @@ PYTHON_EXE ?= python3
 FLOW_DIR := build/flow
 LOG_DIR := $(FLOW_DIR)/logs
 
-export THREADS TABLE_ENTRIES VT_LIST CLOCK_PERIOD_PS CORE_UTILIZATION ASPECT_RATIO BAND_START CHANNEL_WIDTH
-export PLACE_DENSITY SCAN_CHAINS MACRO_HALO MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER
-export DESIGN_JSON FUNC_SDC FLOW_HOME
-export YOSYS_MAX_THREADS := $(THREADS)
+FLOW_SETTINGS := THREADS TABLE_ENTRIES VT_LIST CLOCK_PERIOD_PS CORE_UTILIZATION ASPECT_RATIO BAND_START \
+  CHANNEL_WIDTH PLACE_DENSITY SCAN_CHAINS MACRO_HALO MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+  MAX_ROUTING_LAYER DESIGN_JSON FUNC_SDC YOSYS_MAX_THREADS ECO_SLEW_MARGIN ECO_HOLD_MARGIN
+export $(FLOW_SETTINGS) FLOW_HOME
+YOSYS_MAX_THREADS := $(THREADS)
 
 RTL_FILES := $(shell python3 flow/design_files.py $(DESIGN_JSON) files)
 OPENROAD_COMMON := flow/common.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl
@@ -125,7 +126,6 @@ route: $(FLOW_DIR)/route/txc.odb
 # parasitics, with the touched nets routed again
 ECO_SLEW_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
-export ECO_SLEW_MARGIN ECO_HOLD_MARGIN
 $(FLOW_DIR)/eco/inputs.sha256: $(FLOW_DIR)/route/txc.odb FORCE
 	$(call content_stamp,$< flow/eco.tcl flow/extract.tcl $(OPENROAD_CORNERS),\
 	  $(VT_LIST) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN))
@@ -162,13 +162,16 @@ include flow/own_checks.mk
 
 # Every stage from this checkout, the whole sign-off run, then the project's
 # own checks on the final database. All of them run; any failure fails the
-# target.
+# target. Sign-off runs without this make's settings in its environment: the
+# planted faults run make in a copy, where an inherited ASPECT_RATIO would
+# hide a changed default.
 FINAL_CHECKS := OWN_CHECK_ODB=$(FLOW_DIR)/final/txc.odb FOUR_STATE_NETLIST=$(FLOW_DIR)/final/txc.v \
   BUS_PLAN_ODB=$(FLOW_DIR)/final/txc.odb
 signoff: final views
 	@status=0; \
 	$(MAKE) pin-order $(FINAL_CHECKS) || status=1; \
-	signoff run signoff/txc.toml -j $(THREADS) || status=1; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(foreach setting,$(FLOW_SETTINGS),-u $(setting)) \
+	  signoff run signoff/txc.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k own-checks $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
