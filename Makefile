@@ -20,6 +20,11 @@ PYTHON_EXE ?= python3
 FLOW_DIR := build/flow
 LOG_DIR := $(FLOW_DIR)/logs
 
+# margins of the ECO on the routed database: slew and capacitance in
+# percent, hold in ps
+ECO_SLEW_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
+
 FLOW_SETTINGS := THREADS TABLE_ENTRIES VT_LIST CLOCK_PERIOD_PS CORE_UTILIZATION ASPECT_RATIO BAND_START \
   CHANNEL_WIDTH PLACE_DENSITY SCAN_CHAINS MACRO_HALO MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
   MAX_ROUTING_LAYER DESIGN_JSON FUNC_SDC YOSYS_MAX_THREADS ECO_SLEW_MARGIN ECO_HOLD_MARGIN
@@ -124,8 +129,6 @@ route: $(FLOW_DIR)/route/txc.odb
 
 # ECO on the routed database: slew, capacitance and hold by extracted
 # parasitics, with the touched nets routed again
-ECO_SLEW_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 5
 $(FLOW_DIR)/eco/inputs.sha256: $(FLOW_DIR)/route/txc.odb FORCE
 	$(call content_stamp,$< flow/eco.tcl flow/extract.tcl $(OPENROAD_CORNERS),\
 	  $(VT_LIST) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN))
