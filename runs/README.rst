@@ -69,3 +69,13 @@ that gives the figure was not reached.
      - 0 router; DRC 0 on 51 of 253 windows
      - 38,411 placed cells, 55.7%
      - `full-pass <full-pass.rst>`_
+   * - clean-checkout
+     - 2dc978b
+     - ``make signoff`` from a clean clone: SIGNOFF PASS
+     - +17.9
+     - 0
+     - +19.2 SS, +5.9 FF
+     - 0
+     - 0 router; DRC 0 on 51 of 253 windows
+     - 38,411 placed cells, 55.7%
+     - `full-pass <full-pass.rst>`_

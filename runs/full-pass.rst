@@ -162,3 +162,55 @@ Figures: 38,411 placed cells, cell area 6,390.8 um2 and SRAMs 6,001.0 um2,
 
 The record file ``runs/signoff.csv`` was then written by ``signoff run
 signoff/txc.toml --record`` on the same build.
+
+DRC beyond the drawn windows
+----------------------------
+
+Sign-off runs the deck on 51 of the die's 253 windows, drawn by a seed. On
+the final database of full-pass-2, ``signoff run signoff/txc.toml --only drc
+--seed N`` for seeds 2, 3 and 4 each passed (0 violations; 27,089, 29,244 and
+28,500 markers in 15 rules that stock blocks break too, not judged). How far
+the four draws overlap was not counted, so some windows may still not have
+been run.
+
+Run clean-checkout
+------------------
+
+A fresh clone of commit 1aa5ae8 built every stage with ``make final views
+THREADS=8`` in 72.5 minutes (synthesis 1, floorplan to grid 1.4, placement
+5.6, clock tree 5.1, routing 34.2, ECO 19.8, fill, GDS and views 5.4). Its clock
+tree, routing and ECO reports equal those of full-pass-2.
+
+The clone was then brought to later commits that change only records and
+the Makefile, and ``make signoff THREADS=8`` was run there:
+
+* At commit db0ea22: sign-off read ``FAIL faults 3 of 4 items passed``:
+  ``fail aspect_ratio: the command exited with 0 and did not print 'FAIL
+  aspect setting'``. The planted fault changes the default of
+  ``ASPECT_RATIO`` in the Makefile of a copy, but sign-off, started from
+  make, inherited the exported ``ASPECT_RATIO=2.2``, which the copy's make
+  took over its own default. Fixed in 85d38f3: make signoff starts sign-off
+  without make's settings in its environment. All other checks passed, and
+  so did the own checks.
+* At commit 85d38f3 the ECO stage ran again at once: its margins, now
+  exported ahead of their definition, were read as empty. Stopped, and fixed
+  in 2dc978b; the stopped stage had removed its checkpoint, so the ECO stage
+  was built again.
+* At commit 2dc978b: ``make signoff`` rebuilt the ECO, fill, GDS and views
+  (identical reports: 4 new cells, 1,272 nets routed again, setup +17.9 ps
+  at SS, hold +5.9 ps at FF), ran sign-off and the own checks, and exited 0
+  in 37 minutes::
+
+    SIGNOFF PASS txc: 31 passed; not applicable: frozen, antenna, levels
+
+  The own checks on its final database: all 32 scan chains shift; every
+  control output is known after both resets in the four-state simulation;
+  SLVT 0% of 38,411 cells; the bus plan check passed every segment. Clock
+  figures (own measurement, registers only): ``clk`` insertion 285.3 ps
+  mean at SS and 173.0 ps at FF, skew 87.0 and 46.1 ps, port registers
+  within 22.4 and 18.7 ps; ``axi_clk`` 290.0 and 171.3 ps, skew 40.5 and
+  26.4 ps.
+
+Sign-off's check lines of this run are kept in
+``runs/full-pass/make-signoff.txt``. Its figures equal those of full-pass-2
+and of ``runs/signoff.csv``.
