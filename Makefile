@@ -2,8 +2,8 @@ THREADS ?= 8
 TABLE_ENTRIES ?= 24
 VT_LIST ?= LVT
 CLOCK_PERIOD_PS ?= 1000
-CORE_UTILIZATION ?= 0.52
-ASPECT_RATIO ?= 2.2
+DIE_OUTLINE ?= 226.314 102.870
+UTILIZATION_BAND ?= 49 55
 BAND_START ?= 0.35
 CHANNEL_WIDTH ?= 6.2
 PLACE_DENSITY ?= 0.60
@@ -25,9 +25,12 @@ LOG_DIR := $(FLOW_DIR)/logs
 ECO_SLEW_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 
-FLOW_SETTINGS := THREADS TABLE_ENTRIES VT_LIST CLOCK_PERIOD_PS CORE_UTILIZATION ASPECT_RATIO BAND_START \
+# hold slack kept at the SRAM inputs beyond their typical-only view, in ps
+SRAM_HOLD_MARGIN ?= 25
+
+FLOW_SETTINGS := THREADS TABLE_ENTRIES VT_LIST CLOCK_PERIOD_PS DIE_OUTLINE UTILIZATION_BAND BAND_START \
   CHANNEL_WIDTH PLACE_DENSITY SCAN_CHAINS MACRO_HALO MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
-  MAX_ROUTING_LAYER DESIGN_JSON FUNC_SDC YOSYS_MAX_THREADS ECO_SLEW_MARGIN ECO_HOLD_MARGIN
+  MAX_ROUTING_LAYER DESIGN_JSON FUNC_SDC YOSYS_MAX_THREADS ECO_SLEW_MARGIN ECO_HOLD_MARGIN SRAM_HOLD_MARGIN
 export $(FLOW_SETTINGS) FLOW_HOME
 YOSYS_MAX_THREADS := $(THREADS)
 
@@ -73,7 +76,7 @@ synth: $(FLOW_DIR)/synth/txc.v
 # floorplan, scan flops and the SRAM band
 $(FLOW_DIR)/floorplan/inputs.sha256: $(FLOW_DIR)/synth/txc.v FORCE
 	$(call content_stamp,$< flow/floorplan.tcl $(OPENROAD_COMMON),\
-	  $(VT_LIST) $(CORE_UTILIZATION) $(ASPECT_RATIO) $(BAND_START) $(CHANNEL_WIDTH))
+	  $(VT_LIST) $(DIE_OUTLINE) $(UTILIZATION_BAND) $(BAND_START) $(CHANNEL_WIDTH))
 $(FLOW_DIR)/floorplan/txc.odb: $(FLOW_DIR)/floorplan/inputs.sha256
 	$(call run_stage,floorplan,SYNTH_NETLIST=$(FLOW_DIR)/synth/txc.v $(OPENROAD) flow/floorplan.tcl)
 floorplan: $(FLOW_DIR)/floorplan/txc.odb
@@ -102,8 +105,10 @@ pdn: $(FLOW_DIR)/pdn/txc.odb
 
 # placement and scan chains
 $(FLOW_DIR)/place/inputs.sha256: $(FLOW_DIR)/pdn/txc.odb FORCE
-	$(call content_stamp,$< flow/place.tcl flow/scan.tcl flow/picture.py $(OPENROAD_COMMON),\
-	  $(VT_LIST) $(PLACE_DENSITY) $(SCAN_CHAINS) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call content_stamp,$< flow/place.tcl flow/scan.tcl flow/picture.py scripts/check_bus_plan.tcl \
+	  doc/bus_plan.csv doc/bus_plan_regions.csv $(OPENROAD_COMMON),\
+	  $(VT_LIST) $(PLACE_DENSITY) $(SCAN_CHAINS) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	  $(CHANNEL_WIDTH) $(MACRO_HALO))
 $(FLOW_DIR)/place/txc.odb: $(FLOW_DIR)/place/inputs.sha256
 	$(call run_stage,place,PDN_ODB=$(FLOW_DIR)/pdn/txc.odb $(OPENROAD) flow/place.tcl)
 $(FLOW_DIR)/place/placement.png: $(FLOW_DIR)/place/txc.odb
@@ -114,7 +119,7 @@ place: $(FLOW_DIR)/place/txc.odb $(FLOW_DIR)/place/placement.png
 OPENROAD_CORNERS := $(OPENROAD_COMMON) flow/corners.tcl
 $(FLOW_DIR)/cts/inputs.sha256: $(FLOW_DIR)/place/txc.odb FORCE
 	$(call content_stamp,$< flow/cts.tcl $(OPENROAD_CORNERS),\
-	  $(VT_LIST) $(MACRO_HALO) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	  $(VT_LIST) $(MACRO_HALO) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SRAM_HOLD_MARGIN))
 $(FLOW_DIR)/cts/txc.odb: $(FLOW_DIR)/cts/inputs.sha256
 	$(call run_stage,cts,PLACED_ODB=$(FLOW_DIR)/place/txc.odb $(OPENROAD) flow/cts.tcl)
 cts: $(FLOW_DIR)/cts/txc.odb
@@ -122,7 +127,7 @@ cts: $(FLOW_DIR)/cts/txc.odb
 # global and detailed routing
 $(FLOW_DIR)/route/inputs.sha256: $(FLOW_DIR)/cts/txc.odb FORCE
 	$(call content_stamp,$< flow/route.tcl $(OPENROAD_CORNERS),\
-	  $(VT_LIST) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	  $(VT_LIST) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SRAM_HOLD_MARGIN))
 $(FLOW_DIR)/route/txc.odb: $(FLOW_DIR)/route/inputs.sha256
 	$(call run_stage,route,CTS_ODB=$(FLOW_DIR)/cts/txc.odb $(OPENROAD) flow/route.tcl)
 route: $(FLOW_DIR)/route/txc.odb
@@ -131,7 +136,7 @@ route: $(FLOW_DIR)/route/txc.odb
 # parasitics, with the touched nets routed again
 $(FLOW_DIR)/eco/inputs.sha256: $(FLOW_DIR)/route/txc.odb FORCE
 	$(call content_stamp,$< flow/eco.tcl flow/extract.tcl $(OPENROAD_CORNERS),\
-	  $(VT_LIST) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN))
+	  $(VT_LIST) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(SRAM_HOLD_MARGIN))
 $(FLOW_DIR)/eco/txc.odb: $(FLOW_DIR)/eco/inputs.sha256
 	$(call run_stage,eco,ROUTED_ODB=$(FLOW_DIR)/route/txc.odb $(OPENROAD) flow/eco.tcl)
 eco: $(FLOW_DIR)/eco/txc.odb
@@ -166,7 +171,7 @@ include flow/own_checks.mk
 # Every stage from this checkout, the whole sign-off run, then the project's
 # own checks on the final database. All of them run; any failure fails the
 # target. Sign-off runs without this make's settings in its environment: the
-# planted faults run make in a copy, where an inherited ASPECT_RATIO would
+# planted faults run make in a copy, where an inherited DIE_OUTLINE would
 # hide a changed default.
 FINAL_CHECKS := OWN_CHECK_ODB=$(FLOW_DIR)/final/txc.odb FOUR_STATE_NETLIST=$(FLOW_DIR)/final/txc.v \
   BUS_PLAN_ODB=$(FLOW_DIR)/final/txc.odb

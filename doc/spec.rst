@@ -237,17 +237,44 @@ buffer                            256 entries x 272 bits = 8 SRAMs of
                                   256 x 34 a port
 table                             ``TABLE_ENTRIES`` x 76 bits, 8 to 24
 counter wrap                      2^32 blocks at two a cycle = 2.1 s
+planned size                      about 34,000 synthesized cells at
+                                  ``TABLE_ENTRIES`` 24
+die outline                       226.314 x 102.870 um, fixed at the RTL
+                                  freeze
+utilization at the floorplan      52%, within 49% to 55%
+SRAM input hold margin            25 ps beyond the SRAM's typical view, at
+                                  SS and FF
 ================================  ============================================
 
 The thresholds leave 96 entries of headroom to either end of the buffer
 against an overshoot of a few entries, and the start threshold lets the
 buffer absorb a full excursion in either direction before it can run empty.
 
+The requirements estimated about 48,000 cells. Each table entry costs about
+620 cells, so the accepted depths of 8 to 24 entries give 24,000 to 34,000
+synthesized cells, and the planned size is what the largest depth gives. The
+design is neither padded nor cut to meet the estimate.
+
+The die outline is the one of the RTL freeze, in which synthesized cells and
+SRAMs fill 52% of the core. The floorplan takes it as numbers and stops when
+a changed netlist fills less than 49% or more than 55% of the core, three
+points either way, which is about 700 um2 of cells.
+
+The SRAM's Liberty gives a hold of 50 ps at every corner, because it is a
+typical view only. The kit's flops are 1.44 times slower from TT to SS
+(clock to output of DFFHQNx1, 50.1 against 34.8 ps), so an SRAM hold that
+scales alike would be 72 ps at SS, 22 ps above the view. The flow keeps 25 ps
+of hold slack at every SRAM input (address, write data, write and chip
+enables) beyond the view, at both corners. At FF the same scaling gives a
+hold under the view's, so the margin there is pessimistic; it is kept
+because a typical-only view gives no corner figure to rely on. Repair meets
+it with delay cells between the write registers and the SRAMs.
+
 Floorplan
 ---------
 
-The die is a rectangle 2.2 times as wide (west to east) as it is tall, sized
-so that standard cells and SRAMs fill 52% of the core. Port 0 takes the north
+The die is a rectangle 2.2 times as wide (west to east) as it is tall,
+226.314 x 102.870 um, the outline of the RTL freeze. Port 0 takes the north
 half and port 1 the south half, and data flows west to east in each half.
 
 * West region, about the western 35%: input registers along the west pins,
@@ -260,14 +287,16 @@ half and port 1 the south half, and data flows west to east in each half.
   orientation R0 or MX, so that each SRAM's pins (all on its west edge, M4)
   face the writer. The channel west of each column holds that column's write
   registers and address select. The centre channel between the SRAM rows
-  carries the request and level nets.
+  carries the request and level nets. Each column's write registers are
+  placed in its own channel.
 * East region: read stations, parity check and output registers along the
   east pins.
 
 Client pins on the west edge and mapper pins on the east edge use M4 and M6,
 port 0 to the north, each bus in bit order. AXI, scan, clock and reset pins
 are on the north edge. Signals route on M1 to M7; M8 and M9 carry only power.
-Buses over the SRAMs run on M6 with M5 and M7 for jogs.
+Buses over the SRAMs run on M5 to M7, the only layers free there. The bus plan
+gives each bus its stations, layers, repeaters and lengths.
 
 Clocks, scan and power
 ----------------------
@@ -277,7 +306,8 @@ balanced to each other, because the table-to-classifier and counter-to-AXI
 paths cross between them in 1 ns. Each SRAM's clock pin has a buffer of its
 own fed from an early tap of the ``clk`` tree, so that no register's buffer
 carries its 25 fF and the port registers keep their balance. The SRAM's hold
-requirement not covered by the early tap is met by delay cells on its inputs.
+requirement not covered by the early tap, with its margin, is met by delay
+cells on its inputs.
 
 Every flop is a scan flop, in 32 chains stitched by location, and no chain
 mixes ``clk`` and ``axi_clk`` registers. Flops and clock buffers are LVT; SLVT

@@ -39,3 +39,16 @@ proc report_corner_slack {file} {
   }
   close $channel
 }
+
+# SRAM inputs
+# The SRAM's Liberty is typical only. Its inputs keep SRAM_HOLD_MARGIN of hold
+# slack beyond that view, at both corners, so repair puts delay cells on them.
+# A pin's clock uncertainty replaces its clock's own 8 ps, so the two add here.
+proc hold_sram_inputs {} {
+  set_clock_uncertainty -hold [expr {8.0 + $::env(SRAM_HOLD_MARGIN)}] [get_pins *.u_macro/clk]
+}
+
+# The read bus from the SRAMs to read station 1 is planned without repeaters.
+proc keep_read_bus {} {
+  set_dont_touch [get_nets -of_objects [get_pins *.u_macro/rd_out*]]
+}

@@ -208,6 +208,8 @@ report_corner_slack $report_file
 # repair at both corners
 # The SRAM inputs need about 50 ps of hold, which takes delay cells on most
 # of them; the platform's dont-use list bars the hold buffers.
+hold_sram_inputs
+keep_read_bus
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0

@@ -48,6 +48,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+hold_sram_inputs
+keep_read_bus
 global_route -start_incremental
 # The margins cover the difference between this extraction and sign-off's.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)

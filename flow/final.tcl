@@ -40,6 +40,16 @@ set channel [open $report_file a]
 puts $channel "extracted parasitics"
 close $channel
 report_corner_slack $report_file
+
+# worst hold at the SRAM inputs, with sign-off's constraints and no margin
+set sram_inputs [get_pins {*.u_macro/addr_in* *.u_macro/wd_in* *.u_macro/we_in *.u_macro/ce_in}]
+set channel [open $report_file a]
+foreach corner {slow fast} {
+  set path [lindex [find_timing_paths -path_delay min -to $sram_inputs -scenes $corner] 0]
+  puts $channel [format "%-5s SRAM input hold %6.1f ps at %s (%d inputs, margin %s ps)" $corner \
+    [expr {[$path slack] * 1e12}] [get_full_name [$path pin]] [llength $sram_inputs] $::env(SRAM_HOLD_MARGIN)]
+}
+close $channel
 foreach corner {slow fast} {
   report_clock_latency -scenes $corner -digits 1 >> $report_file
   report_clock_skew -setup -scenes $corner -digits 1 >> $report_file

@@ -39,7 +39,7 @@ if {$remaining != 0 || $swapped == 0} {
 }
 utl::info FLW 11 "$swapped flops swapped for scan flops"
 
-# outline from the cell and SRAM area
+# cell and SRAM area
 set cell_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {
@@ -51,28 +51,32 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(ASPECT_RATIO)
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
 
-# The margin between die and core holds the pins and is a whole number of
-# rows and sites, so that rows and the die edge stay on one grid.
+# frozen outline
+# The die is the one of the RTL freeze, given as numbers, so that a changed
+# netlist cannot move it. The margin between die and core holds the pins and
+# is a whole number of rows and sites.
+lassign $::env(DIE_OUTLINE) die_width die_height
 set row_height 0.27
 set site_width 0.054
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-
-# die width = aspect * die height, core = die less the margins
-set a $aspect
-set b [expr {-(2.0 * $margin_x + 2.0 * $aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {int(ceil(($die_height - 2.0 * $margin_y) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-set sites [expr {int(round(($aspect * $die_height - 2.0 * $margin_x) / $site_width))}]
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 0.0005 || abs($sites * $site_width - $core_width) > 0.0005} {
+  utl::error FLW 14 "die outline $die_width x $die_height um leaves a core off the row and site grid"
+}
 set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
+set core_height [expr {$rows * $row_height}]
+
+set utilization [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]
+lassign $::env(UTILIZATION_BAND) utilization_low utilization_high
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
+  utl::error FLW 15 [format "cells and SRAMs fill %.1f%% of the frozen core, outside %s to %s%%" \
+    $utilization $utilization_low $utilization_high]
+}
 
 set sram_height [ord::dbu_to_microns [[$db findMaster $sram_master] getHeight]]
 if {$core_height < 2.0 * $sram_height + 5.0} {
@@ -114,7 +118,7 @@ puts $report [format "standard cells  %10.2f um2 (scan flops included)" $cell_ar
 puts $report [format "SRAMs           %10.2f um2" $sram_area]
 puts $report [format "core            %10.3f x %.3f um, %.2f um2" $core_width $core_height [expr {$core_width * $core_height}]]
 puts $report [format "die             %10.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
-puts $report [format "utilization     %10.1f %%" [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
+puts $report [format "utilization     %10.1f %% (band %s to %s %%)" $utilization $utilization_low $utilization_high]
 puts $report [format "SRAM band       %10.3f to %.3f um, %.1f %% of the core width" $band_start $band_end \
   [expr {100.0 * ($band_end - $band_start) / $core_width}]]
 puts $report "scan flops      $swapped"

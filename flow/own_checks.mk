@@ -18,18 +18,26 @@ measure-layout:
 	DATABASE=$(OWN_CHECK_ODB) CLOCKS=$(MEASURE_CLOCKS) SDC=$(FUNC_SDC) SPEF_DIR=$(OWN_CHECK_DIR)/measure \
 	openroad -exit -no_init -threads $(THREADS) scripts/measure_layout.tcl
 
-check-bus-plan:
-	DATABASE=$(BUS_PLAN_ODB) PLAN=doc/bus_plan.csv openroad -exit -no_init scripts/check_bus_plan.tcl
+BUS_PLAN := PLAN=doc/bus_plan.csv REGIONS=doc/bus_plan_regions.csv
 
-# the plan's rows with this database's figures, to compare with doc/bus_plan.csv
+check-bus-plan:
+	DATABASE=$(BUS_PLAN_ODB) $(BUS_PLAN) openroad -exit -no_init scripts/check_bus_plan.tcl
+
+# each segment's planned figures beside this database's; the plan is never
+# rewritten from a measurement
 measure-bus-plan:
 	@mkdir -p $(OWN_CHECK_DIR)
-	DATABASE=$(BUS_PLAN_ODB) PLAN=doc/bus_plan.csv MEASURE=$(OWN_CHECK_DIR)/bus_plan.csv \
+	DATABASE=$(BUS_PLAN_ODB) $(BUS_PLAN) MEASURE=$(OWN_CHECK_DIR)/bus_plan_measured.csv \
 	openroad -exit -no_init scripts/check_bus_plan.tcl
+
+# the plan's tables from the floorplan settings (generated, committed)
+bus-plan:
+	$(PYTHON_EXE) scripts/bus_plan.py $(DIE_OUTLINE) $(BAND_START) $(CHANNEL_WIDTH) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef doc
 
 own-checks: scan-shift-sim four-state-sim measure-layout check-bus-plan
 
-.PHONY: scan-shift-sim four-state-sim measure-layout check-bus-plan measure-bus-plan own-checks
+.PHONY: scan-shift-sim four-state-sim measure-layout check-bus-plan measure-bus-plan bus-plan own-checks
 
 # the pin order and die outline of a database, for the RTL freeze record
 pin-order:

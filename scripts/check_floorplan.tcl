@@ -108,27 +108,46 @@ if {[catch {
   set floorplan_db [odb::dbDatabase_create]
   odb::read_db $floorplan_db $floorplan
   set floorplan_block [[$floorplan_db getChip] getBlock]
-  set aspect_setting [expr {double([setting ASPECT_RATIO ""])}]
-  set utilization_setting [expr {100.0 * [setting CORE_UTILIZATION ""]}]
+  lassign [setting DIE_OUTLINE ""] die_width_setting die_height_setting
+  set die_width_setting [expr {double($die_width_setting)}]
+  set die_height_setting [expr {double($die_height_setting)}]
+  lassign [setting UTILIZATION_BAND ""] band_low band_high
+  set band_low [expr {double($band_low)}]
+  set band_high [expr {double($band_high)}]
+  set freeze [open [setting FREEZE_PINS runs/rtl-freeze-pins.csv]]
+  set frozen {}
+  while {[gets $freeze line] >= 0} {
+    if {[regexp {^# die 0 0 ([0-9.]+) ([0-9.]+) um$} $line -> frozen_width frozen_height]} {
+      set frozen [list $frozen_width $frozen_height]
+    }
+  }
+  close $freeze
+  if {![llength $frozen]} {
+    error "the freeze record has no die line"
+  }
 } message]} {
-  puts "FAIL read: $placed, $floorplan, ASPECT_RATIO or CORE_UTILIZATION: $message"
+  puts "FAIL read: $placed, $floorplan, DIE_OUTLINE, UTILIZATION_BAND or the freeze record: $message"
   exit 1
 }
 
 # outline
 set die [$block getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-report [expr {abs($aspect_setting / 2.2 - 1.0) <= 0.02}] "aspect setting" \
-  [format "ASPECT_RATIO %s, 2.2 within 2%%" $aspect_setting]
+lassign $frozen frozen_width frozen_height
+report [expr {abs($die_width_setting - $frozen_width) < 0.0005 && abs($die_height_setting - $frozen_height) < 0.0005}] \
+  "die setting" [format "DIE_OUTLINE %.3f x %.3f um, frozen %.3f x %.3f um" \
+  $die_width_setting $die_height_setting $frozen_width $frozen_height]
+report [expr {abs([um [$die dx]] - $frozen_width) < 0.0005 && abs([um [$die dy]] - $frozen_height) < 0.0005}] \
+  "die outline" [format "%.3f x %.3f um, frozen %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
 report [expr {abs($aspect / 2.2 - 1.0) <= 0.02}] "die aspect" \
   [format "%.3f (%.1f x %.1f um), 2.2 within 2%%" $aspect [um [$die dx]] [um [$die dy]]]
 
 # utilization
-report [expr {abs($utilization_setting - 52.0) <= 2.0}] "utilization setting" \
-  [format "CORE_UTILIZATION %.1f%%, 52 within 2 points" $utilization_setting]
+report [expr {$band_low == 49.0 && $band_high == 55.0}] "utilization band setting" \
+  [format "UTILIZATION_BAND %.1f to %.1f%%, 52 within 3 points" $band_low $band_high]
 set start [utilization $floorplan_block]
-report [expr {abs($start - 52.0) <= 2.0}] "floorplan utilization" \
-  [format "%.1f%% of the core in cells and macros, 52 within 2 points" $start]
+report [expr {$start >= $band_low && $start <= $band_high}] "floorplan utilization" \
+  [format "%.1f%% of the core in cells and macros, band %.1f to %.1f%%" $start $band_low $band_high]
 puts [format "INFO placed utilization: %.1f%% of the core in cells and macros" [utilization $block]]
 
 # SRAM keep-outs

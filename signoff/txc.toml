@@ -97,9 +97,9 @@ built = "build/own_checks/pin_order.csv"
 mode = "func"
 
 [[fault]]
-patch = "tests/faults/aspect_ratio.patch"
+patch = "tests/faults/frozen_outline.patch"
 command = "make check-floorplan"
-says = "FAIL aspect setting"
+says = "FAIL die setting"
 needs = ["build/flow/place/txc.odb", "build/flow/floorplan/txc.odb"]
 
 [[fault]]
@@ -123,10 +123,19 @@ command = "make scan-shift-sim OWN_CHECK_ODB=build/flow/place/txc.odb"
 says = "FAIL chain 17:"
 needs = ["build/flow/place/txc.odb"]
 
-# needs the routed layout, so it runs only in a release run
+# need the routed layout, so they run only in a release run
 [[fault]]
-patch = "tests/faults/bus_plan_station.patch"
+name = "bus_plan_station_moved"
+build = "openroad -exit -no_init tests/faults/bus_plan_station_moved.tcl"
 command = "make check-bus-plan BUS_PLAN_ODB=build/flow/final/txc.odb"
-says = "FAIL read, port 0, read station 1 to read station 2 stations"
+says = "FAIL read, port 0, SRAM to read station 1 stations"
+needs = ["build/flow/final/txc.odb"]
+release = true
+
+[[fault]]
+name = "bus_plan_repeater"
+build = "openroad -exit -no_init tests/faults/bus_plan_repeater.tcl"
+command = "make check-bus-plan BUS_PLAN_ODB=build/flow/final/txc.odb"
+says = "FAIL read, port 0, SRAM to read station 1 repeaters"
 needs = ["build/flow/final/txc.odb"]
 release = true
