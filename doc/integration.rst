@@ -1,21 +1,207 @@
 Bastidon-TXC integration notes
 ==============================
 
-These notes are for the chip team that places ``txc`` three times in the
-muxponder. Port and register behaviour is in *Bastidon-TXC interface*; the
-design is in *Bastidon-TXC specification*.
+``txc`` is a flat hard block on ASAP7 that the muxponder places three times,
+one instance for each pair of 128GFC clients on the 800G line. An instance
+takes its two clients on the west edge and serves the OTN mapper on the east
+edge. Its register interface, scan, clock and reset pins are on the north
+edge. Port and register behaviour is given in *Bastidon-TXC interface*, and the
+design behind it in *Bastidon-TXC specification*.
+
+Figures that a new run of the block can change are kept in the tables below,
+each named with the run that gave it. At present that is run full-pass-2
+(record *Full pass: routing, GDS and the whole sign-off*). SS is 0.63 V and
+100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C.
+
+Outline and placement
+---------------------
+
+The die is 226.314 um wide (west to east) and 102.870 um tall, 2.2:1, with its
+origin at the lower left corner. The core, which holds every row, tap and SRAM,
+lies 1.080 um inside the die on all four sides. The outline and the pin order
+were frozen with the RTL (record *RTL freeze*).
+
+Every instance is placed in orientation R0, so that the client pins face the
+receive path to the west and the mapper pins face the mapper to the east. MY
+and R180 would swap those edges. MX keeps them, but then no origin puts both
+the M4 pins and the M6 pins on the kit's tracks, and the detailed router cannot
+always reach a pin that lies between tracks. In R0 every signal pin is on a
+track of its layer when the instance origin is at an x that is a multiple of
+0.048 um and a y that is a multiple of 0.192 um, with the kit's track offsets
+at the chip's origin.
+
+Signal pins
+-----------
+
+Signal pins are rectangles 0.4 um deep at the die edge. They are 0.024 um wide
+on M4 and 0.032 um wide on M6 along the west and east edges, and 0.024 um wide
+on M5 along the north edge. The south edge has no pins.
+
+On the west and east edges each port holds one half of the edge, port 0 the
+north half. Its pins run from north to south in the order of the table below.
+Neighbouring pins alternate between M4 and M6, starting with M4 at the north
+end of each half, so each layer carries every second pin. The pitch along the
+edge is about 0.379 um on the west and 0.184 um on the east. The north pins are
+on M5, from west to east in the order of the table, at about 0.448 um, and lie
+west of the SRAM band.
+
+=====  ===================================================  ====  ==========  ==================
+edge   ports in order                                       pins  layers      span (um)
+=====  ===================================================  ====  ==========  ==================
+west   ``c0_valid``                                         1     M4          y 101.628
+west   ``c0_blk0[0]`` to ``[65]``                           66    M6, M4      y 101.264 to 76.620
+west   ``c0_blk1[0]`` to ``[65]``                           66    M6, M4      y 76.240 to 51.660
+west   ``c1_valid``                                         1     M4          y 51.276
+west   ``c1_blk0[0]`` to ``[65]``                           66    M6, M4      y 50.896 to 26.268
+west   ``c1_blk1[0]`` to ``[65]``                           66    M6, M4      y 25.936 to 1.308
+east   ``m0_req``, ``m0_valid``                             2     M4, M6      y 101.724, 101.520
+east   ``m0_blk[0]`` to ``[256]``                           257   M4, M6      y 101.340 to 54.300
+east   ``m0_mark[0]`` to ``[6]``                            7     M6, M4      y 54.160 to 53.008
+east   ``m0_par[0]`` to ``[7]``                             8     M4, M6      y 52.860 to 51.536
+east   ``m1_req``, ``m1_valid``                             2     M4, M6      y 51.372, 51.216
+east   ``m1_blk[0]`` to ``[256]``                           257   M4, M6      y 50.988 to 3.948
+east   ``m1_mark[0]`` to ``[6]``                            7     M6, M4      y 3.792 to 2.704
+east   ``m1_par[0]`` to ``[7]``                             8     M4, M6      y 2.460 to 1.232
+north  ``s_axi_awvalid``, ``awready``, ``awaddr[11:0]``     14    M5          x 1.308 to 7.164
+north  ``s_axi_wvalid``, ``wready``, ``wdata[31:0]``,       38    M5          x 7.596 to 24.204
+       ``wstrb[3:0]``
+north  ``s_axi_bvalid``, ``bready``, ``bresp[1:0]``         4     M5          x 24.636 to 25.980
+north  ``s_axi_arvalid``, ``arready``, ``araddr[11:0]``     14    M5          x 26.412 to 32.268
+north  ``s_axi_rvalid``, ``rready``, ``rdata[31:0]``,       36    M5          x 32.700 to 48.396
+       ``rresp[1:0]``
+north  ``scan_en``                                          1     M5          x 48.828
+north  ``scan_in[0]`` to ``[31]``                           32    M5          x 49.308 to 63.180
+north  ``scan_out[0]`` to ``[31]``                          32    M5          x 63.660 to 77.532
+north  ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``       4     M5          x 78.012 to 79.356
+=====  ===================================================  ====  ==========  ==================
+
+Spans give pin centres. Buses within a row are in bit order, lowest bit first.
+Every pin with its layer and centre is listed in ``runs/rtl-freeze-pins.csv``,
+the pin order of record *RTL freeze*, which sign-off compares with the final
+layout of every run.
+
+Power pins
+----------
+
+``VDD`` and ``VSS`` are brought out on M9 only, as vertical straps across the
+core from south to north. The grid script places them from the core outline, so
+they stay where they are while the outline is frozen. The table gives them as
+they stand in the final database of run full-pass-2.
+
+=====  =====  ======  ==========  ======================  ==================
+net    layer  straps  width (um)  west edges x (um)       span y (um)
+=====  =====  ======  ==========  ======================  ==================
+VSS    M9     12      1.600       3.280 + 19.44 n         1.071 to 102.080
+VDD    M9     12      1.600       6.880 + 19.44 n         1.071 to 101.799
+=====  =====  ======  ==========  ======================  ==================
+
+Here n runs from 0 to 11. Each net repeats every 19.44 um, and the VSS and VDD
+straps of a pair are 2.0 um apart. Below them the block has its own M8 straps
+on the same pitch, M7 pairs over every SRAM column and write channel and every
+10.8 um elsewhere, M5 and M6 straps and the M1 and M2 rails, all inside the
+core.
+
+The block's IR drop was analysed with all 24 M9 straps held at the ideal supply
+over their whole length. The chip's grid must therefore connect to every strap,
+at several points along it. The abstract LEF obstructs M9 over the whole
+outline, so a chip M9 strap cannot run onto the pins. The chip's grid reaches
+them from the Pad layer above, through V9 vias where its horizontal straps
+cross them.
+
+Routing and keep-outs
+---------------------
+
+Signals use M1 to M7, and M8 and M9 carry the block's grid. The abstract LEF
+obstructs M1 to M9 over the whole outline, so the chip routes nothing across
+an instance. The only layer that the block leaves free is the kit's top layer,
+Pad, which the chip's grid needs for the M9 pins.
+
+Inside the outline, cells, rows and supply shapes stand at least 0.79 um from
+the die edge (final database of run full-pass-2), and only the signal pins
+reach it, so the block needs no placement halo of its own. Around each instance
+the chip must allow for the following:
+
+* The client and mapper buses leave the west and east edges on M4 and M6,
+  which are both horizontal, so each bit runs straight out of its pin on its
+  own layer.
+* The 175 north pins on M5 must turn onto horizontal layers just north of the
+  edge. That takes about 175 horizontal tracks, which at half the M4 and M6
+  tracks is a channel about 10 um high. Instances stacked north to south leave
+  at least that much between the north edge of one and the south edge of the
+  next.
+* The outputs were signed off with the 4 fF load of the port budgets, which
+  is a BUFx4 input (0.53 fF) and about 18 um of M4 or M6 wire (0.19 fF/um in
+  the kit's RC). The first gate that each output drives must therefore sit
+  within about 18 um of its pin.
 
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz. ``axi_clk`` must be ``clk`` divided by two, with its
-rising edges aligned with those of ``clk`` at the block's pins. The block has
-no synchronizer between the two: every path between them is timed as a
-synchronous path of 1 ns. A free-running or independently generated
-``axi_clk`` is not supported.
+``clk`` runs at 1.0 GHz. ``axi_clk`` must be ``clk`` divided by two outside the
+block, with its rising edges aligned with every second rising edge of ``clk``
+at the block's pins. The block has no synchronizer between the two. Every path
+between them (the table to the compare arrays, the counters to the AXI read
+data) is a synchronous path of 1 ns. A free-running or independently generated
+``axi_clk`` is not supported. In scan shift both clocks run at 100 MHz, again
+with aligned rising edges.
 
-In scan shift both clocks run at 100 MHz and ``scan_en`` is high. In
-functional mode ``scan_en`` must be held low.
+The two trees start at adjacent north pins and are balanced to each other
+inside the block, and the block's sign-off takes the two pins as aligned. The
+hand-off Liberty models contain no arc between the two clock pins, so chip
+timing on those models cannot see the paths between the domains. The chip
+must hold the skew between the ``clk`` and ``axi_clk`` pins of each instance
+within the margins of the table below, at both corners.
+
+Port budgets count from the mean clock arrival at the block's port registers,
+which are the registers that an input reaches, or an output leaves, through
+logic alone. Each input and output delay in the block's constraints is set
+against that mean at every corner. A 400 ps budget is therefore what the chip's
+launch register has after its own clock edge, when that edge falls at the mean
+arrival inside the block. Counting from the registers keeps the budgets apart
+from the block's clock tree, since the chip then compares its own clock with
+one arrival for each clock and corner rather than with every tap of the tree.
+Sign-off holds every port register within 50 ps (``clk``) or 100 ps
+(``axi_clk``) of the mean, so that one reference serves all of them.
+
+The chip must balance each instance's ``clk`` and ``axi_clk`` pins as sinks
+with the mean insertion delay of the table, at SS and at FF. The hand-off
+Liberty also carries a minimum and a maximum clock tree path on both pins. They
+bound the tree as the model times it, SRAM clock pins included, and their
+midpoint lies well away from the mean arrival at the port registers. Set the
+pins' insertion delay explicitly rather than balancing by those values.
+
+Clock figures of run full-pass-2, in ps unless marked:
+
+==========================================================  ====================  ====================
+figure                                                      SS                    FF
+==========================================================  ====================  ====================
+``clk`` mean arrival at the port registers                  266.3                 161.8
+``axi_clk`` mean arrival at the port registers              270.3                 160.1
+``clk`` port registers, largest distance from the mean      34.8                  21.9
+``axi_clk`` port registers, largest distance from the mean  15.6                  10.0
+``clk`` all registers, least, mean and most                 268.3, 285.3, 355.3   161.5, 173.0, 207.5
+``axi_clk`` all registers, least, mean and most             269.3, 290.0, 309.7   157.8, 171.3, 184.2
+``clk`` at the SRAM clock pins (early tap), least           149.5                 85.4
+Liberty clock tree path of ``clk``, min and max (rise)      134.4, 315.0          81.4, 189.1
+Liberty clock tree path of ``axi_clk``, min and max (rise)  240.2, 290.2          141.9, 173.0
+``axi_clk`` later than ``clk`` at the pins, at most         76.6                  40.3
+``axi_clk`` earlier than ``clk`` at the pins, at most       85.4                  29.8
+setup slack between the domains, worst                      158.5                 546.3
+``clk`` pin capacitance (fF)                                12.5                  12.9
+largest other input capacitance (fF)                        1.3                   1.5
+==========================================================  ====================  ====================
+
+The mean arrivals and the distances from the mean are sign-off's, and the
+port budgets use them. The all-register figures are the layout measurement of
+the final database, which extracts and times the tree on its own and so
+differs from sign-off by a few percent. The SRAM figure is the flow's final
+report, and the Liberty and capacitance rows are the hand-off views. The two
+pin-skew rows are the worst hold slack of the register paths from ``clk`` to
+``axi_clk`` and from ``axi_clk`` to ``clk``, and the setup row is the worst of
+both directions, all timed on the final database and its SPEF with the
+functional constraints. They already include the 8 ps hold and 30 ps setup
+uncertainty. The ``clk`` pin drives two BUFx12 inputs directly, which is why
+its capacitance is large.
 
 Port timing
 -----------
@@ -23,23 +209,98 @@ Port timing
 =============================  ===================  ===================
 interface                      input delay (max)    output delay (max)
 =============================  ===================  ===================
-client buses ``c0_ c1_``       400 ps               none
-mapper ``m0_ m1_``             500 ps (request)     500 ps
+client buses ``c0_ c1_``       400 ps on clk        none
+mapper ``m0_ m1_``             500 ps on clk        500 ps on clk
+                               (request)
 AXI ``s_axi_``                 1.0 ns on axi_clk    1.0 ns on axi_clk
+``rst_n``                      500 ps on clk        none
+``axi_rst_n``                  1.0 ns on axi_clk    none
+scan ports, functional mode    200 ps on both       200 ps on both
+scan ports, scan shift         5.0 ns on both       5.0 ns on both
 =============================  ===================  ===================
 
-Budgets are counted from the mean clock arrival at the block's registers. The
-minimum delays are zero. Every port is specified against a BUFx4 driver and a
-4 fF load.
+Every minimum delay is zero, so an input launched at a clock edge must not
+change at its pin before that edge's mean arrival in the block. Every port is
+specified against a BUFx4 driver and a 4 fF load. While shifting, the
+functional ports keep their budgets. In functional mode the scan ports carry no
+data, and their budgets only keep the chain ends timed.
+
+Static IR drop
+--------------
+
+Sign-off judges the static drop on each rail at TT with the power of the
+functional workload and each rail fed at all twelve of its M9 pins from an
+ideal supply. The SRAMs are taken at their Liberty's own power, which is more
+than twice the 1.2 mW that the limit assumes.
+
+The limit of 3% holds for each rail from the chip's supply to every cell.
+Because the drop in the chip's grid and the drop in the block add, the chip's
+grid may drop no more than the share that the block leaves, measured at the
+worst of each instance's M9 pins with all three instances drawing current.
+
+Power and IR drop of one instance, run full-pass-2:
+
+=====================================  ==============================================
+figure                                 value
+=====================================  ==============================================
+power at TT, functional workload       68.4 mW
+of which the 16 SRAMs                  45.9 mW (2.83 to 2.90 mW each)
+current at 0.7 V                       98 mA
+``VDD`` drop in the block              1.55% (10.8 mV), at the SRAM of port 0,
+                                       column 3
+``VSS`` rise in the block              1.20% (8.4 mV), at the SRAM of port 0,
+                                       column 4
+left to the chip's grid on ``VDD``     1.45% (10.2 mV)
+left to the chip's grid on ``VSS``     1.80% (12.6 mV)
+=====================================  ==============================================
 
 Resets
 ------
 
-Both resets are synchronous to their own clock and must each be held for at
-least two cycles of that clock. The interface document gives the first edge at
-which each interface accepts a transfer after a reset. ``axi_rst_n`` alone
-disables both ports and every table entry; software must reprogram the table
-and thresholds before enabling a port again.
+Both resets are active low, synchronous to their own clock and applied
+through two register stages of that clock. Each must come from a register of
+the chip's reset distribution on that clock, and each must be held low for at
+least two cycles of its clock while the clock runs. The interface document
+gives the first edge at which each interface accepts a transfer after each
+reset. Either reset may be asserted alone, in any order.
+
+``axi_rst_n`` alone disables both ports and every table entry. Software must
+program the table and thresholds again before enabling a port. No flop has an
+asynchronous reset, and scan shifting leaves every flop, the reset stages
+included, in an arbitrary state. After a scan test both resets must be
+applied before the block is used again.
+
+Scan and test access
+--------------------
+
+Every flop is a scan flop, in 32 chains stitched by location after placement,
+and no chain mixes the two clocks. ``scan_en`` selects shift, and it is also
+the test enable of every clock gate, so that every gate is open while shifting.
+In functional mode ``scan_en`` must be held low. With it high every flop takes
+its scan input, and the functional timing and the equivalence checks were made
+with it low. Shift runs at 100 MHz with ``scan_en`` high. Capture runs with
+``scan_en`` low, on the functional paths.
+
+Chains of run full-pass-2, as traced and shifted on the final database:
+
+=========  ===========  ==========  =========
+chains     clock        flops each  inverting
+=========  ===========  ==========  =========
+0 to 7     ``clk``      237         yes
+8 to 22    ``clk``      236         no
+23 to 25   ``axi_clk``  242         no
+26 to 31   ``axi_clk``  241         yes
+=========  ===========  ==========  =========
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The 7,608 flops take 242
+shift cycles per load, 2.42 us at 100 MHz, and the three instances give the
+chip 96 chains.
+
+The block has no test pins beyond ``scan_en``, ``scan_in`` and ``scan_out``.
+There is no test mode, no memory BIST and no bypass around the SRAMs, which
+lie outside the chains. The SRAMs are tested through the data path, by writing
+entries from the client inputs and reading them with mapper requests, and
+``PARITY_INJECT`` exercises the parity check on the read side.
 
 Software
 --------
@@ -62,4 +323,50 @@ Bit order
 Bit 0 of each payload is the first payload bit on the line, the sync header
 sits at ``[65:64]`` with ``[65]`` first, and ``m<p>_blk[0]`` is the first bit of
 the 257-bit block. The client receive path and the OTN mapper must use the
-same order; the interface document states it in full.
+same order. The interface document states it in full.
+
+Estimates
+---------
+
+Some results of the block rest on models or checks that are weaker than a
+sign-off kit would give. The chip team should carry them as estimates.
+
+SRAM timing
+  The SRAM has only a typical Liberty view. The block's timing derates its
+  delays by 10% either way instead of 5%, and the hand-off Liberty models at
+  SS and FF carry the same view. Every path into or out of an SRAM is an
+  estimate, and so is the block's worst hold path, from a column write
+  register to an SRAM data input at FF.
+
+Power
+  The SRAMs' power is what their Liberty states, and the activity comes from
+  a simulation without cell delays, which leaves out glitch power. Power and
+  IR drop are therefore estimates.
+
+LVS
+  ASAP7 has no LVS deck. Sign-off traces the GDS's metal and vias to every
+  cell pin and holds each cell's layout to the library's, but extracts no
+  device. The SRAMs have no layout in the kit and are checked as their LEF
+  pins only.
+
+DRC
+  Sign-off runs the flow's KLayout deck on a drawn share of the die's 10 um
+  windows for each seed and does not judge the rules that stock blocks break
+  too. The SRAMs are checked as their LEF pins. DRC coverage: see record
+  *Closure*.
+
+Antennas and parasitics
+  The kit has no antenna rules, so no antenna check was made. One set of RC
+  rules serves both corners, so the fast corner's wires are the slow corner's.
+
+Slack on the SRAM paths of run full-pass-2, in ps, timed on the final
+database and its SPEF with the functional constraints:
+
+======================  ======  ======
+path                    SS      FF
+======================  ======  ======
+setup into an SRAM      232.8   522.4
+hold into an SRAM       49.0    5.9
+setup out of an SRAM    617.2   657.2
+hold out of an SRAM     96.7    132.7
+======================  ======  ======
