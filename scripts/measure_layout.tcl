@@ -206,4 +206,25 @@ foreach clock {clk axi_clk} {
     puts "INFO clock $clock $corner: $text"
   }
 }
+# SRAM input hold against the specification's margin, on extracted parasitics
+if {$routed} {
+  set margin [expr {[info exists ::env(SRAM_HOLD_MARGIN)] ? $::env(SRAM_HOLD_MARGIN) : ""}]
+  set sram_inputs [get_pins -quiet {*.u_macro/addr_in* *.u_macro/wd_in* *.u_macro/we_in *.u_macro/ce_in}]
+  foreach corner {ss ff} {
+    set paths {}
+    if {[llength $sram_inputs]} {
+      set paths [find_timing_paths -path_delay min -to $sram_inputs -scenes $corner]
+    }
+    if {$margin eq "" || ![llength $paths]} {
+      report 0 "SRAM input hold $corner" "no SRAM_HOLD_MARGIN, or no hold path to [llength $sram_inputs] SRAM inputs"
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [expr {[$path slack] * 1e12}]
+    report [expr {$slack >= $margin}] "SRAM input hold $corner" [format "%.1f ps at %s, at least %s ps, %d inputs" \
+      $slack [get_full_name [[$path path] pin]] $margin [llength $sram_inputs]]
+  }
+} else {
+  puts "INFO SRAM input hold: not judged on placement estimates"
+}
 finish
