@@ -167,10 +167,12 @@ views: $(VIEWS_DIR)/txc_slow.lib $(VIEWS_DIR)/txc_fast.lib
 
 include flow/checks.mk
 include flow/own_checks.mk
+include flow/handoff.mk
 
 # Every stage from this checkout, the whole sign-off run, then the project's
 # own checks on the final database. All of them run; any failure fails the
-# target. Sign-off runs without this make's settings in its environment: the
+# target. SIGNOFF_ARGS=--release makes it the release run. Sign-off runs
+# without this make's settings in its environment: the
 # planted faults run make in a copy, where an inherited DIE_OUTLINE would
 # hide a changed default.
 FINAL_CHECKS := OWN_CHECK_ODB=$(FLOW_DIR)/final/txc.odb FOUR_STATE_NETLIST=$(FLOW_DIR)/final/txc.v \
@@ -179,7 +181,7 @@ signoff: final views
 	@status=0; \
 	$(MAKE) pin-order $(FINAL_CHECKS) || status=1; \
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(foreach setting,$(FLOW_SETTINGS),-u $(setting)) \
-	  signoff run signoff/txc.toml -j $(THREADS) || status=1; \
+	  signoff run signoff/txc.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks $(FINAL_CHECKS) || status=1; \
 	exit $$status
 

@@ -45,6 +45,10 @@ if {$dropped != 1} {
 }
 set ::clock_tree_built 1
 read_sdc $stage_dir/txc_views.sdc
+# The SDC's port loads fixed each net's reduced parasitics, and the model
+# drops those loads again, so without a second read every output arc counts
+# the load twice (5 to 13 ps late in the hand-off read-back).
+read_spef $::env(FINAL_SPEF)
 
 write_timing_model -library_name txc_$corner $stage_dir/txc_$corner.lib
 if {$corner eq "slow"} {

@@ -1,0 +1,374 @@
+#!/usr/bin/env python3
+"""Holds the hand-off views, as read back, to the final database and to the
+block's own timing at each port, and writes the read-back record.
+
+usage: scripts/handoff_compare.py HANDOFF_DIR WORK_DIR SIGNOFF_CONFIG RUN COMMIT
+"""
+
+import os
+import re
+import sys
+import tomllib
+
+TOLERANCE_PS = 1.0
+CORNERS = ["slow", "fast"]
+GROUPS = [
+    ("client", re.compile(r"c[01]_")),
+    ("mapper", re.compile(r"m[01]_")),
+    ("AXI", re.compile(r"s_axi_")),
+    ("reset", re.compile(r"(axi_)?rst_n$")),
+    ("scan", re.compile(r"scan_(in|out)\[")),
+]
+CHECK_TYPES = {
+    "setup_rising": "setup",
+    "hold_rising": "hold",
+    "rising_edge": "clock_to_output",
+    "setup_falling": "setup_falling",
+    "hold_falling": "hold_falling",
+    "falling_edge": "clock_to_output_falling",
+}
+INSERTION_TYPES = {"min_clock_tree_path": "insertion_min", "max_clock_tree_path": "insertion_max"}
+TABLES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
+
+failures = []
+
+
+def fail(text):
+    failures.append(text)
+
+
+def read_rows(path):
+    """Tab-separated rows; None if the file is missing or was cut short."""
+    if not os.path.exists(path):
+        fail("missing %s" % path)
+        return None
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    if not rows or rows[-1] != ["end"]:
+        fail("%s ends early" % path)
+        return None
+    return rows
+
+
+def group_of(pin):
+    for name, pattern in GROUPS:
+        if pattern.match(pin):
+            return name
+    return None
+
+
+def block_groups(text):
+    """Outermost groups of a Liberty text as (kind, name, body), where body is
+    the text between the braces; None if the braces do not balance."""
+    found = []
+    position = 0
+    for match in re.finditer(r"(\w+)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{", text):
+        if match.start() < position:
+            continue
+        depth = 1
+        index = match.end()
+        while depth and index < len(text):
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+            index += 1
+        if depth:
+            return None
+        found.append((match.group(1), match.group(2), text[match.end():index - 1]))
+        position = index
+    return found
+
+
+def liberty_arcs(path, corner):
+    """{(pin, check, transition, related): value or None} from the text of a
+    model, with every timing group accounted for."""
+    if not os.path.exists(path):
+        fail("missing %s" % path)
+        return None, set()
+    with open(path) as handle:
+        text = handle.read()
+    library = block_groups(text)
+    if not library or library[0][:2] != ("library", "txc_%s" % corner):
+        fail("%s: no library txc_%s" % (path, corner))
+        return None, set()
+    cells = [group for group in block_groups(library[0][2]) or [] if group[0] == "cell"]
+    if [cell[1] for cell in cells] != ["txc"]:
+        fail("%s: no single cell txc" % path)
+        return None, set()
+    arcs = {}
+    pins = set()
+    for kind, name, body in block_groups(cells[0][2]) or []:
+        members = [(name, body)] if kind == "pin" else []
+        if kind == "bus":
+            members = [(member_name, member_body) for member_kind, member_name, member_body
+                       in block_groups(body) or [] if member_kind == "pin"]
+        for pin, pin_body in members:
+            pins.add(pin)
+            for timing_kind, _, timing in block_groups(pin_body) or []:
+                if timing_kind != "timing":
+                    continue
+                kind_match = re.search(r"timing_type\s*:\s*\"?(\w+)", timing)
+                timing_type = kind_match.group(1) if kind_match else "combinational"
+                related = re.search(r"related_pin\s*:\s*\"([^\"]+)\"", timing)
+                tables = [(table_kind, table_body) for table_kind, _, table_body
+                          in block_groups(timing) or [] if table_kind in TABLES]
+                if timing_type in CHECK_TYPES and related and tables:
+                    for table_kind, _ in tables:
+                        arcs[(pin, CHECK_TYPES[timing_type], TABLES[table_kind], related.group(1))] = None
+                elif timing_type in INSERTION_TYPES and tables:
+                    for table_kind, table_body in tables:
+                        values = re.search(r"values\s*\(\s*\"([^\"]+)\"", table_body)
+                        try:
+                            value = float(values.group(1))
+                        except (AttributeError, ValueError):
+                            fail("%s: %s %s has no single value" % (path, pin, timing_type))
+                            continue
+                        arcs[(pin, INSERTION_TYPES[timing_type], TABLES[table_kind], "-")] = value
+                else:
+                    fail("%s: pin %s has a %s arc that the read-back does not take" % (path, pin, timing_type))
+    return arcs, pins
+
+
+def number(text):
+    return None if text == "-" else float(text)
+
+
+def signoff_allowed(path):
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    allowed = {}
+    for entry in config.get("allow", []):
+        if entry.get("what") in ("unread_input", "constant_output"):
+            for name in entry.get("names", []):
+                allowed[name] = {"unread_input": "an unread input", "constant_output": "a constant output"}[entry["what"]]
+    return allowed
+
+
+def worst(values):
+    """The value of largest magnitude, or None."""
+    values = [value for value in values if value is not None]
+    return max(values, key=abs) if values else None
+
+
+def show(value):
+    return "-" if value is None else "%+.1f" % value
+
+
+def compare_corner(corner, handoff_dir, work_dir, allowed, supplies, lines, notes, effects):
+    model, liberty_pins = liberty_arcs(os.path.join(handoff_dir, "txc_%s.lib" % corner), corner)
+    dump = read_rows(os.path.join(work_dir, "views_%s.tsv" % corner))
+    block = read_rows(os.path.join(work_dir, "block_%s.tsv" % corner))
+    if model is None or dump is None or block is None:
+        return None
+
+    read_back = {}
+    pin_delay = {}
+    for row in dump:
+        if row[0] == "arc":
+            read_back[tuple(row[1:5])] = float(row[5])
+        elif row[0] == "pin_delay" and row[1] == "max":
+            pin_delay[(row[3], row[2])] = float(row[4])
+    for key in model:
+        if model[key] is None and key not in read_back:
+            fail("%s: %s %s %s against %s is in the file but not in the timer" % (corner, *key))
+    for key in read_back:
+        if key not in model:
+            fail("%s: %s %s %s against %s is in the timer but not in the file" % (corner, *key))
+        model[key] = read_back[key]
+
+    timing = {}
+    for row in block[1:-1]:
+        timing[tuple(row[0:4])] = [number(value) for value in row[4:7]]
+
+    # arcs of the model against the block without derates
+    judged = {}
+    for key, value in model.items():
+        pin, check, transition, related = key
+        if check.endswith("_falling"):
+            fail("%s: %s has an arc on a falling clock edge, which the block does not launch or capture on"
+                 % (corner, pin))
+            continue
+        if key not in timing:
+            fail("%s: %s %s %s against %s has no counterpart in the block's timing" % (corner, *key))
+            continue
+        judged[key] = value - timing[key][0]
+    for key in timing:
+        pin, check, transition, related = key
+        if check in ("setup", "hold", "clock_to_output", "insertion_min", "insertion_max") and key not in model:
+            fail("%s: the block has %s %s %s against %s, the model has no arc" % (corner, *key))
+
+    model_pins = {key[0] for key in model}
+    timed_pins = {key[0] for key in timing}
+    judged_by_pin = {}
+    for key in judged:
+        judged_by_pin.setdefault(key[0], []).append(key)
+    clock_pins = {key[0] for key in timing if key[1].startswith("insertion")}
+    pins_by_group = {}
+    if liberty_pins & supplies:
+        notes.append("txc_%s.lib declares the supplies %s as signal inputs"
+                     % (corner, " ".join(sorted(liberty_pins & supplies))))
+    for pin in sorted(liberty_pins - supplies):
+        pins_by_group.setdefault("clock" if pin in clock_pins else group_of(pin), []).append(pin)
+    ungrouped = pins_by_group.pop(None, [])
+
+    beyond = []
+    for group in [name for name, _ in GROUPS] + ["clock"]:
+        pins = pins_by_group.get(group, [])
+        if not pins:
+            fail("%s: no %s pins in the model" % (corner, group))
+            continue
+        arcs = 0
+        group_worst = None
+        over = 0
+        for pin in pins:
+            if pin not in model_pins:
+                reason = allowed.get(pin, allowed.get(pin.split("[")[0]))
+                if reason and pin not in timed_pins:
+                    notes.append("%s %s: no arc and no path, as expected of %s" % (corner, pin, reason))
+                else:
+                    fail("%s: pin %s has no arc" % (corner, pin))
+                continue
+            keys = judged_by_pin.get(pin, [])
+            if not keys:
+                continue
+            arcs += len(keys)
+            pin_key = max(keys, key=lambda key: abs(judged[key]))
+            if group_worst is None or abs(judged[pin_key]) > abs(judged[group_worst]):
+                group_worst = pin_key
+            if abs(judged[pin_key]) > TOLERANCE_PS:
+                over += 1
+                beyond.append("%s %s %s %s against %s: model %.2f, block %.2f, difference %+.2f"
+                              % (corner, *pin_key, model[pin_key], timing[pin_key][0], judged[pin_key]))
+        where = "-" if group_worst is None else "%s %s %s" % group_worst[0:3]
+        lines.append("  %-6s %-7s %5d %6d %12s   %-36s %4d"
+                     % (corner, group, len(pins), arcs,
+                        "-" if group_worst is None else "%+.4f" % judged[group_worst], where, over))
+
+        # differences that the comparison leaves to the reader
+        for check in ("setup", "hold", "clock_to_output", "insertion_min", "insertion_max"):
+            keys = [key for pin in pins for key in judged_by_pin.get(pin, []) if key[1] == check]
+            if not keys:
+                continue
+            derated = worst([timing[key][1] - model[key] for key in keys if timing[key][1] is not None])
+            driven = []
+            for key in keys:
+                clock_pin, transition = (key[0], key[2]) if key[3] == "-" else (key[3], "rise")
+                if timing[key][2] is None or (clock_pin, transition) not in pin_delay:
+                    continue
+                sign = 1 if check == "setup" else -1
+                driven.append(timing[key][2] + sign * pin_delay[(clock_pin, transition)] - model[key])
+            effects.append((corner, group, check.replace("_", " "), derated, worst(driven)))
+            if check == "clock_to_output":
+                early = [timing[early_key][1] - model[key] for key in keys
+                         for early_key in [(key[0], "clock_to_output_early", key[2], key[3])]
+                         if early_key in timing and timing[early_key][1] is not None]
+                effects.append((corner, group, "clock to output, earliest", worst(early), None))
+    if ungrouped:
+        notes.append("%s: not compared, in no group: %s" % (corner, " ".join(ungrouped)))
+    for line in beyond:
+        fail(line)
+    return dump
+
+
+def pin_set(rows, kind, supplies):
+    return {(row[1], row[2]) for row in rows if row[0] == kind and row[1] not in supplies}
+
+
+def value_of(rows, kind):
+    for row in rows:
+        if row[0] == kind:
+            return row[1:]
+    fail("no %s in the read-back" % kind)
+    return None
+
+
+def main():
+    handoff_dir, work_dir, signoff_config, run, commit = sys.argv[1:6]
+    record_path = os.path.join(handoff_dir, "readback.txt")
+    allowed = signoff_allowed(signoff_config)
+    lines = []
+    notes = []
+    effects = []
+    views = []
+
+    # netlists, abstract and parasitics against the database
+    database = read_rows(os.path.join(work_dir, "database.tsv"))
+    netlist = read_rows(os.path.join(work_dir, "netlist.tsv"))
+    physical = read_rows(os.path.join(work_dir, "netlist_physical.tsv"))
+    supplies = {row[1] for row in database or [] if row[0] == "supply"}
+    dumps = {}
+    for corner in CORNERS:
+        dumps[corner] = compare_corner(corner, handoff_dir, work_dir, allowed, supplies, lines, notes, effects)
+    if database:
+        ports = pin_set(database, "port", supplies)
+        instances = int(value_of(database, "instances")[0])
+        fill = int(value_of(database, "physical")[0])
+        die = value_of(database, "die")
+        for corner, dump in dumps.items():
+            if not dump:
+                continue
+            if pin_set(dump, "liberty_pin", supplies) != ports:
+                fail("txc_%s.lib: its pins differ from the database's ports" % corner)
+            if corner == "slow":
+                if pin_set(dump, "lef_pin", supplies) != ports:
+                    fail("txc.lef: its pins differ from the database's ports")
+                size = value_of(dump, "lef_size")
+                if size != die:
+                    fail("txc.lef: macro %s x %s um, die %s x %s um" % (*size, *die))
+                views.append("  txc.lef          macro %s x %s um with %d signal pins, as the die and ports of the database"
+                             % (*size, len(ports)))
+        for name, rows, expected in (("txc.v", netlist, instances - fill), ("txc_physical.v", physical, instances)):
+            if not rows:
+                continue
+            count = int(value_of(rows, "instances")[0])
+            if count != expected:
+                fail("%s: %d instances, %d expected" % (name, count, expected))
+            if pin_set(rows, "port", supplies) != ports:
+                fail("%s: its ports differ from the database's" % name)
+            views.append("  %-16s linked, %d instances (database %d, of which %d fill and taps), ports as the database"
+                         % (name, count, instances, fill))
+        if netlist:
+            loaded = value_of(netlist, "unannotated_loaded")
+            drivers = value_of(netlist, "unannotated_drivers")
+            if loaded is None or int(loaded[0]):
+                fail("txc.spef: %s loaded drivers of txc.v without parasitics" % (loaded[0] if loaded else "unknown"))
+            else:
+                views.append("  txc.spef         read onto txc.v, every loaded driver annotated (%s drivers without loads)"
+                             % drivers[0])
+
+    with open(record_path, "w") as record:
+        record.write("Read-back of the hand-off views of txc, run %s, commit %s\n\n" % (run, commit))
+        record.write("Views read back, each in a fresh OpenROAD session:\n")
+        record.write("\n".join(views) + "\n")
+        for corner in CORNERS:
+            record.write("  %-16s %s\n" % ("txc_%s.lib" % corner, "instantiated under a wrapper with the kit at %s" % corner
+                                                 if dumps.get(corner) else "not read"))
+        record.write("\nModel arcs against the block's own timing (ps). The block is timed on the final database\n"
+                     "with its SPEF and the functional constraints without driving cells, and without their\n"
+                     "derates, since write_timing_model sets the derates aside. Output arcs are taken at the\n"
+                     "constraints' load. Clock pins compare the model's insertion delay. Limit %.1f ps.\n\n"
+                     % TOLERANCE_PS)
+        record.write("  corner group    pins   arcs    worst diff   at                                 over\n")
+        record.write("\n".join(lines) + "\n")
+        record.write("\nDifferences not judged (ps), block less model, the worst of each group. Derated: the\n"
+                     "block with the constraints' 5% derates. Driven: without derates, with the constraints'\n"
+                     "driving cells, less their own delay into the clock pin, which the top adds itself. The\n"
+                     "earliest clock to output is the block's with derates against the model's only, late value.\n\n")
+        record.write("  corner group   check                      derated   driven\n")
+        for corner, group, check, derated, driven in effects:
+            record.write("  %-6s %-7s %-25s %8s %8s\n" % (corner, group, check, show(derated), show(driven)))
+        if notes:
+            record.write("\nNotes:\n")
+            for line in notes:
+                record.write("  %s\n" % line)
+        record.write("\n")
+        for line in failures:
+            record.write("FAIL %s\n" % line)
+        record.write("readback: %s\n" % ("fail" if failures else "pass"))
+    print("readback: %s (%s)" % ("fail" if failures else "pass", record_path))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
