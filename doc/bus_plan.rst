@@ -147,7 +147,7 @@ read station 2 to output register  1/2        hold cells and the parity check
 output register to pins            2.5        an inverter after the flop's QN,
                                               an output buffer and hold cells
 level segments                     2          hold cells
-counters to core read register     1/2        fan-out to the read multiplexer
+counters to core read register     1          a hold cell a bit
 core read register to read data    1          one buffer a bit
 =================================  =========  ================================
 
@@ -204,6 +204,10 @@ freeze does, and is listed here.
 =========  ===================================================================
 commit     change
 =========  ===================================================================
-(this)     Plan designed from the floorplan; it replaces the figures measured
+af7bfbf    Plan designed from the floorplan; it replaces the figures measured
            on the final database of run full-pass-2.
+(next)     Counters to core read register: budget 576, one a bit, for 288.
+           The final database of run closure-1 has 346 hold delay cells
+           (HB4xp67) and 4 buffers on this segment, 232 repeaters in run
+           full-pass-2, so the budget's reason (fan-out only) was wrong.
 =========  ===================================================================

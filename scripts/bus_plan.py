@@ -144,7 +144,7 @@ def segments(sram_width):
     rows += [
         ("readback", "both", "counters to core read register", 576,
          "u_counters0.g_counter[*].count_q[*]_reg u_counters1.g_counter[*].count_q[*]_reg", "NORTH",
-         "u_regs.core_read_q[*]_reg", "NORTH", 576 // 2, 0),
+         "u_regs.core_read_q[*]_reg", "NORTH", 576, 0),
         ("readback", "both", "core read register to AXI read data", 32, "u_regs.core_read_q[*]_reg", "NORTH",
          "u_axi.rdata_q[*]_reg", "NORTH", 32, 0),
     ]
