@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reading it against the
 requirements, working concrete cases through it and recomputing its budgets.
 Rows R1 to R12 are the faults found then; rows R13 to R17 are faults found by a
 second reading of the plan and the requirements, which the specification now
-settles. Every row names the testbench run (``+test=NAME``) or the flow run
+settles. Rows R18 to R22 are faults found in the signed-off design of commit
+591b727, closed in run closure-1 or listed as open. Every row names the testbench run (``+test=NAME``) or the flow run
 that covers it. A row whose cover is a sign-off check that has not yet run is
 marked open.
 
@@ -88,10 +89,10 @@ marked open.
      - SRAM hold at FF is not met by an early tap alone, and register buffers
        that carry the SRAM clock pins move the port registers' arrival.
      - moderate
-     - Own clock buffer per SRAM from an early tap; one delay cell per SRAM
-       input budgeted.
-     - sign-off hold at FF and port-register skew (run full-pass-2: hold
-       +5.9 ps at FF on an SRAM data input, port skew 34.8 ps at SS)
+     - Own clock buffer per SRAM from an early tap; delay cells from hold
+       repair on the SRAM inputs that need them, to the margin of R20.
+     - sign-off hold at FF and port-register skew (run closure-1: SRAM input
+       hold +31.5 ps at FF, port skew 16.1 ps at SS)
    * - R10
      - The SRAM Liberty states about 2.7 mW at 1 GHz, not 1.2 mW; straps sized
        for 1.2 mW fail the 3% limit.
@@ -152,3 +153,57 @@ marked open.
      - The first valid cycle after a clear only loads the history and gives
        ``blk0`` class ERROR, so it leaves as ``/E/`` with marker bit 4.
      - ``core_reset`` (scrambler running on through the reset)
+   * - R18
+     - The bus plan was the measurement of the database that it was checked
+       against, so it could fail only on a renamed register; moving read
+       station 1 of port 0 by 20 um or taking the read bus down to M2 would
+       still pass. Most rows listed every layer, and repeater counts were
+       whatever repair left.
+     - serious
+     - The plan is derived from the floorplan settings by
+       ``scripts/bus_plan.py``: a region for every station group, budgets
+       for repeaters, the read bus held to M5 to M7 over the SRAMs and kept
+       from repair, lengths bounded by the regions. The placement stage stops
+       on a station outside its region and moves the write registers into
+       their own channel. The router takes no layer range for a net, so a
+       bus moved to lower layers outside the band is not caught.
+     - bus plan check, all passed on the final database of run closure-1;
+       planted faults ``bus_plan_station_moved`` and ``bus_plan_repeater``
+   * - R19
+     - The floorplan derived the die from the synthesized area, so a changed
+       netlist moved the frozen outline, which only the pin-order comparison
+       caught.
+     - moderate
+     - The die is the freeze's 226.314 x 102.870 um, given as numbers; the
+       floorplan stops when cells and SRAMs fill less than 49% or more than
+       55% of the core.
+     - floorplan check (planted fault ``frozen_outline``); run closure-1 at
+       51.8% at the floorplan
+   * - R20
+     - Hold at the SRAM inputs was 5.9 ps at FF against a typical-only SRAM
+       view, and the delay cells that R9 budgets were not in the database.
+     - moderate
+     - 25 ps of hold slack beyond the view at every SRAM input, at both
+       corners, met by delay cells from hold repair (derivation in the
+       specification's sizes and margins).
+     - layout measurement ``SRAM input hold`` on run closure-1 (97.2 ps at SS,
+       31.5 ps at FF, against 49.0 and 5.9 ps in run full-pass-2)
+   * - R21
+     - DRC was judged on a fifth of the die's 253 windows a seed, and the
+       union of the windows that seeds 1 to 4 judged was not counted.
+     - moderate
+     - ``scripts/drc_windows.py`` counts the windows from each run's window
+       files; further seeds were run on the final layout.
+     - record *Closure on the frozen outline*, section DRC coverage
+   * - R22
+     - Two mutants survive, both holding a counter's clock gate open (port 0's
+       first counter, and port 1's counter clear where it feeds the gates).
+     - minor
+     - No test is possible: the count does not change, the testbench may not
+       reach inside the design (sign-off's ``bench/inside`` rule), and the
+       mutants run on a flattened netlist whose gate nets have no names. A
+       bound checker caught both on the RTL and was refused by that rule.
+       Sign-off's equivalence proof of the two stays undecided within its
+       time limit, also with four times the time. Listed as open.
+     - mutants check (28 of 30, 20 of 20 in control logic), with both
+       survivors listed
