@@ -79,3 +79,14 @@ that gives the figure was not reached.
      - 0 router; DRC 0 on 51 of 253 windows
      - 38,411 placed cells, 55.7%
      - `full-pass <full-pass.rst>`_
+   * - closure-1
+     - c2d2ee3
+     - frozen outline, designed bus plan, SRAM input margin; GDS and the
+       whole sign-off with ``--record``: SIGNOFF PASS
+     - +19.2
+     - 0
+     - +8.3 SS, +5.1 FF
+     - 0
+     - 0 router; DRC 0 on 51 of 253 windows
+     - 38,559 placed cells, 55.8%
+     - `closure <closure.rst>`_
