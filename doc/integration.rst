@@ -9,9 +9,9 @@ edge. Port and register behaviour is given in *Bastidon-TXC interface*, and the
 design behind it in *Bastidon-TXC specification*.
 
 Figures that a new run of the block can change are kept in the tables below,
-each named with the run that gave it. At present that is run full-pass-2
-(record *Full pass: routing, GDS and the whole sign-off*). SS is 0.63 V and
-100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C.
+each named with the run that gave it. At present that is run closure-1
+(record *Closure on the frozen outline*). SS is 0.63 V and 100 C, TT 0.7 V
+and 25 C, FF 0.77 V and 0 C.
 
 Outline and placement
 ---------------------
@@ -86,7 +86,7 @@ Power pins
 ``VDD`` and ``VSS`` are brought out on M9 only, as vertical straps across the
 core from south to north. The grid script places them from the core outline, so
 they stay where they are while the outline is frozen. The table gives them as
-they stand in the final database of run full-pass-2.
+they stand in the final database of run closure-1.
 
 =====  =====  ======  ==========  ======================  ==================
 net    layer  straps  width (um)  west edges x (um)       span y (um)
@@ -117,7 +117,7 @@ an instance. The only layer that the block leaves free is the kit's top layer,
 Pad, which the chip's grid needs for the M9 pins.
 
 Inside the outline, cells, rows and supply shapes stand at least 0.79 um from
-the die edge (final database of run full-pass-2), and only the signal pins
+the die edge (final database of run closure-1), and only the signal pins
 reach it, so the block needs no placement halo of its own. Around each instance
 the chip must allow for the following:
 
@@ -146,11 +146,10 @@ data) is a synchronous path of 1 ns. A free-running or independently generated
 with aligned rising edges.
 
 The two trees start at adjacent north pins and are balanced to each other
-inside the block, and the block's sign-off takes the two pins as aligned. The
-hand-off Liberty models contain no arc between the two clock pins, so chip
-timing on those models cannot see the paths between the domains. The chip
-must hold the skew between the ``clk`` and ``axi_clk`` pins of each instance
-within the margins of the table below, at both corners.
+inside the block. The hand-off Liberty models contain no arc between the two
+clock pins, so chip timing on those models cannot see the paths between the
+domains. The chip must hold the skew between the ``clk`` and ``axi_clk`` pins
+of each instance within the margins of the table below, at both corners.
 
 Port budgets count from the mean clock arrival at the block's port registers,
 which are the registers that an input reaches, or an output leaves, through
@@ -163,45 +162,61 @@ one arrival for each clock and corner rather than with every tap of the tree.
 Sign-off holds every port register within 50 ps (``clk``) or 100 ps
 (``axi_clk``) of the mean, so that one reference serves all of them.
 
-The chip must balance each instance's ``clk`` and ``axi_clk`` pins as sinks
-with the mean insertion delay of the table, at SS and at FF. The hand-off
-Liberty also carries a minimum and a maximum clock tree path on both pins. They
-bound the tree as the model times it, SRAM clock pins included, and their
-midpoint lies well away from the mean arrival at the port registers. Set the
-pins' insertion delay explicitly rather than balancing by those values.
+Sign-off drives every input, the two clock pins included, from the BUFx4 of
+the port budgets (see Port timing), and it takes the two clocks as aligned at
+the inputs of those drivers, not at the pins. Into the large ``clk`` pin the
+driver takes about 25 ps at SS, and into ``axi_clk`` about 1 ps (driver rows
+of the table), so in the timed case ``axi_clk`` reaches its pin first. Every
+timed clock figure of the table counts from the drivers' inputs. From the
+pins, the insertion delay of each clock is about its mean arrival less its
+driver row. At the pins, ``axi_clk`` may be later than ``clk`` by the first
+skew row less the difference of the driver rows, and earlier by the second
+skew row plus that difference.
 
-Clock figures of run full-pass-2, in ps unless marked:
+The chip must balance each instance's ``clk`` and ``axi_clk`` pins as sinks
+with that insertion delay, at SS and at FF. The hand-off Liberty also carries
+a minimum and a maximum clock tree path on both pins. They bound the tree as
+the model times it, SRAM clock pins included, without the derates and from
+the pins. For ``clk`` their midpoint lies well away from the mean arrival at
+the port registers. Set the pins' insertion delay explicitly rather than
+balancing by those values.
+
+Clock figures of run closure-1, in ps unless marked:
 
 ==========================================================  ====================  ====================
 figure                                                      SS                    FF
 ==========================================================  ====================  ====================
-``clk`` mean arrival at the port registers                  266.3                 161.8
-``axi_clk`` mean arrival at the port registers              270.3                 160.1
-``clk`` port registers, largest distance from the mean      34.8                  21.9
-``axi_clk`` port registers, largest distance from the mean  15.6                  10.0
-``clk`` all registers, least, mean and most                 268.3, 285.3, 355.3   161.5, 173.0, 207.5
-``axi_clk`` all registers, least, mean and most             269.3, 290.0, 309.7   157.8, 171.3, 184.2
-``clk`` at the SRAM clock pins (early tap), least           149.5                 85.4
-Liberty clock tree path of ``clk``, min and max (rise)      134.4, 315.0          81.4, 189.1
-Liberty clock tree path of ``axi_clk``, min and max (rise)  240.2, 290.2          141.9, 173.0
-``axi_clk`` later than ``clk`` at the pins, at most         76.6                  40.3
-``axi_clk`` earlier than ``clk`` at the pins, at most       85.4                  29.8
-setup slack between the domains, worst                      158.5                 546.3
-``clk`` pin capacitance (fF)                                12.5                  12.9
-largest other input capacitance (fF)                        1.3                   1.5
+``clk`` mean arrival at the port registers                  279.0                 168.7
+``axi_clk`` mean arrival at the port registers              273.7                 162.1
+``clk`` port registers, largest distance from the mean      16.1                  12.5
+``axi_clk`` port registers, largest distance from the mean  15.5                  10.2
+``clk`` all registers, least, mean and most                 280.0, 298.8, 320.0   165.5, 180.5, 195.1
+``axi_clk`` all registers, least, mean and most             271.7, 293.6, 312.8   159.4, 173.4, 186.1
+``clk`` at the SRAM clock pins (early tap), least           127.6                 71.8
+Liberty clock tree path of ``clk``, min and max (rise)      104.1, 274.1          64.8, 174.9
+Liberty clock tree path of ``axi_clk``, min and max (rise)  242.4, 293.2          143.6, 174.8
+BUFx4 driver into the ``clk`` pin                           25.3                  12.3
+BUFx4 driver into the ``axi_clk`` pin                       1.4                   0.7
+``axi_clk`` later than ``clk``, at most                     90.7                  47.8
+``axi_clk`` earlier than ``clk``, at most                   70.8                  23.2
+setup slack between the domains, worst                      174.7                 556.0
+``clk`` pin capacitance (fF)                                17.3                  17.8
+largest other input capacitance (fF)                        1.4                   1.6
 ==========================================================  ====================  ====================
 
 The mean arrivals and the distances from the mean are sign-off's, and the
 port budgets use them. The all-register figures are the layout measurement of
 the final database, which extracts and times the tree on its own and so
 differs from sign-off by a few percent. The SRAM figure is the flow's final
-report, and the Liberty and capacitance rows are the hand-off views. The two
-pin-skew rows are the worst hold slack of the register paths from ``clk`` to
-``axi_clk`` and from ``axi_clk`` to ``clk``, and the setup row is the worst of
-both directions, all timed on the final database and its SPEF with the
-functional constraints. They already include the 8 ps hold and 30 ps setup
-uncertainty. The ``clk`` pin drives two BUFx12 inputs directly, which is why
-its capacitance is large.
+report, and the Liberty and capacitance rows are the hand-off views. The
+driver rows are the rising delay of the BUFx4 into each clock pin of the
+model, without derates, as the hand-off read-back times it. The two skew rows
+are the worst hold slack of the register paths from ``clk`` to ``axi_clk`` and
+from ``axi_clk`` to ``clk``, and the setup row is the worst of both
+directions, all timed on the final database and its SPEF with the functional
+constraints. They already include the 8 ps hold and 30 ps setup uncertainty.
+The ``clk`` pin drives two BUFx12 inputs near the middle of the die directly,
+and 15.0 fF of its capacitance is the wire to them.
 
 Port timing
 -----------
@@ -225,6 +240,57 @@ specified against a BUFx4 driver and a 4 fF load. While shifting, the
 functional ports keep their budgets. In functional mode the scan ports carry no
 data, and their budgets only keep the chain ends timed.
 
+Timing models
+-------------
+
+The hand-off Liberty models, ``txc_slow.lib`` and ``txc_fast.lib``, are
+written by OpenROAD's ``write_timing_model`` from the final database, its SPEF
+and the functional constraints without their driving cells, so that every arc
+starts or ends at a pin. ``make handoff`` reads each view back in a fresh
+session and holds every arc of the models to the block's own timing under the
+same conditions, within 1 ps. The models still leave out the following, and
+the chip must make up for each.
+
+* On-chip variation. ``write_timing_model`` sets the constraints' 5% derates
+  aside, so the arcs carry no variation margin for the inside of the block.
+  Timed with the derates, the block needs more setup and hold time at its
+  inputs than the models state, and its outputs change later. The chip must
+  add the margins of the table below to the models' arcs at every instance.
+  The clock tree paths on the clock pins are without derates as well.
+* The early clock to output. Each output has a single clock-to-output arc,
+  the latest. With the derates, an output can change earlier than that arc
+  by the last rows of the table. A hold check at a chip register that a
+  block output reaches is therefore optimistic by that much on the models
+  alone, and the chip must add it there as hold margin.
+* Access to M9. The abstract LEF obstructs the whole of M9 over the outline,
+  so the chip's grid reaches the M9 power pins only from Pad, through V9
+  vias (see Power pins).
+* Supplies. ``VDD`` and ``VSS`` appear in both models as signal inputs with
+  no arc and no capacitance, not as supply pins. The chip netlist must
+  connect them to its supply nets and never to a signal.
+
+Margins of run closure-1, in ps, from the read-back of ``make handoff``. Each
+figure is the block timed with the derates less the model, the worst of its
+group. For inputs it is the larger of setup and hold.
+
+=====================================================  ======  ======
+margin to add to the models                            SS      FF
+=====================================================  ======  ======
+setup and hold, client inputs ``c0_ c1_``              22.3    13.0
+setup and hold, mapper requests ``m0_req m1_req``      18.6    11.6
+setup and hold, AXI inputs ``s_axi_``                  27.7    15.4
+setup and hold, ``rst_n`` and ``axi_rst_n``            21.8    12.2
+setup and hold, ``scan_in``                            23.9    14.4
+later clock to output, mapper outputs                  19.4    11.5
+later clock to output, AXI outputs                     22.2    12.3
+later clock to output, ``scan_out``                    26.4    15.5
+earlier output change, mapper outputs                  37.2    20.8
+earlier output change, AXI outputs                     46.1    24.9
+earlier output change, ``scan_out``                    44.3    27.4
+clock tree path, min, earlier                          13.1    7.5
+clock tree path, max, later                            15.8    9.5
+=====================================================  ======  ======
+
 Static IR drop
 --------------
 
@@ -238,19 +304,19 @@ Because the drop in the chip's grid and the drop in the block add, the chip's
 grid may drop no more than the share that the block leaves, measured at the
 worst of each instance's M9 pins with all three instances drawing current.
 
-Power and IR drop of one instance, run full-pass-2:
+Power and IR drop of one instance, run closure-1:
 
 =====================================  ==============================================
 figure                                 value
 =====================================  ==============================================
-power at TT, functional workload       68.4 mW
+power at TT, functional workload       68.5 mW
 of which the 16 SRAMs                  45.9 mW (2.83 to 2.90 mW each)
 current at 0.7 V                       98 mA
-``VDD`` drop in the block              1.55% (10.8 mV), at the SRAM of port 0,
+``VDD`` drop in the block              1.55% (10.9 mV), at the SRAM of port 0,
                                        column 3
 ``VSS`` rise in the block              1.20% (8.4 mV), at the SRAM of port 0,
                                        column 4
-left to the chip's grid on ``VDD``     1.45% (10.2 mV)
+left to the chip's grid on ``VDD``     1.45% (10.1 mV)
 left to the chip's grid on ``VSS``     1.80% (12.6 mV)
 =====================================  ==============================================
 
@@ -281,7 +347,7 @@ its scan input, and the functional timing and the equivalence checks were made
 with it low. Shift runs at 100 MHz with ``scan_en`` high. Capture runs with
 ``scan_en`` low, on the functional paths.
 
-Chains of run full-pass-2, as traced and shifted on the final database:
+Chains of run closure-1, as traced and shifted on the final database:
 
 =========  ===========  ==========  =========
 chains     clock        flops each  inverting
@@ -335,8 +401,12 @@ SRAM timing
   The SRAM has only a typical Liberty view. The block's timing derates its
   delays by 10% either way instead of 5%, and the hand-off Liberty models at
   SS and FF carry the same view. Every path into or out of an SRAM is an
-  estimate, and so is the block's worst hold path, from a column write
-  register to an SRAM data input at FF.
+  estimate. Every SRAM input keeps at least 25 ps of hold slack beyond the
+  view at SS and at FF (*Bastidon-TXC specification*, section Sizes and
+  margins), because the view gives no hold figure for either corner. In run
+  closure-1 the block's worst hold path touches no SRAM. It is a scan input
+  at FF, +5.1 ps, from ``u_port0.g_column[0].u_write.write_data_q[19]_reg``
+  to ``u_port0.u_compactor.entry_blk_q[26]_reg/SI``.
 
 Power
   The SRAMs' power is what their Liberty states, and the activity comes from
@@ -352,21 +422,24 @@ LVS
 DRC
   Sign-off runs the flow's KLayout deck on a drawn share of the die's 10 um
   windows for each seed and does not judge the rules that stock blocks break
-  too. The SRAMs are checked as their LEF pins. DRC coverage: see record
-  *Closure*.
+  too. The SRAMs are checked as their LEF pins. The share of the windows
+  that the seeds have covered is given in record *Closure on the frozen
+  outline*, section DRC coverage.
 
 Antennas and parasitics
   The kit has no antenna rules, so no antenna check was made. One set of RC
   rules serves both corners, so the fast corner's wires are the slow corner's.
 
-Slack on the SRAM paths of run full-pass-2, in ps, timed on the final
-database and its SPEF with the functional constraints:
+Slack on the SRAM paths of run closure-1, in ps, timed on the final
+database and its SPEF with the functional constraints. The hold slack into
+an SRAM is counted against the view alone, so the 25 ps margin is part of
+it.
 
 ======================  ======  ======
 path                    SS      FF
 ======================  ======  ======
-setup into an SRAM      232.8   522.4
-hold into an SRAM       49.0    5.9
-setup out of an SRAM    617.2   657.2
-hold out of an SRAM     96.7    132.7
+setup into an SRAM      210.8   505.0
+hold into an SRAM       97.2    31.5
+setup out of an SRAM    601.6   661.5
+hold out of an SRAM     47.8    99.8
 ======================  ======  ======

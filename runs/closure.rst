@@ -117,7 +117,8 @@ SRAM input hold (R20)
 
 With 25 ps beyond the SRAM view at both corners, hold repair after the clock
 tree put delay cells on the SRAM inputs that needed them. The layout
-measurement reads 97.2 ps at SS and 31.5 ps at FF (worst
+measurement reads 97.2 ps at SS (worst
+``u_port0.g_column[7].u_sram.u_macro/wd_in[17]``) and 31.5 ps at FF (worst
 ``u_port0.g_column[4].u_sram.u_macro/wd_in[18]``). On full-pass-2's database
 the same measurement failed with a 60 ps margin (49.0 and 5.9 ps), which was
 its bad input. The worst hold of the block at FF is now a scan input,
