@@ -9,6 +9,8 @@ set sram [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
 }] {u_port0.g_column*}] 0]
 set net [[[$block findInst $sram] findITerm {rd_out[0]}] getNet]
+# the flow leaves the read bus nets don't-touch
+$net setDoNotTouch 0
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] bus_plan_fault_buffer]
 set buffered [odb::dbNet_create $block bus_plan_fault_net]
 foreach iterm [$net getITerms] {
