@@ -90,3 +90,14 @@ that gives the figure was not reached.
      - 0 router; DRC 0 on 51 of 253 windows
      - 38,559 placed cells, 55.8%
      - `closure <closure.rst>`_
+   * - release-1.0
+     - 954fa79
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone and
+       ``make handoff``: SIGNOFF PASS, read-back pass
+     - +19.2
+     - 0
+     - +8.3 SS, +5.1 FF
+     - 0
+     - 0 router; DRC 0 on 51 windows; 180 of 253 over ten seeds
+     - 38,559 placed cells, 55.8%
+     - `release-1.0 <release-1.0.rst>`_

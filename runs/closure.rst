@@ -129,11 +129,24 @@ DRC coverage (R21)
 ------------------
 
 ``scripts/drc_windows.py`` names each window by the grid square of the die
-that holds its small shapes. On the layout of run full-pass-2, seeds 1 to 7
-judged 163 of the 253 windows (64%): 51, then 33, 31, 17, 12, 10 and 9 new
-windows a seed. The draw favours windows with many signal wires, and those
-left are mostly over the SRAM columns and at the die's edges, where few
-signal wires run.
+that holds its small shapes, from the window files that each sign-off DRC
+run leaves. On the layout of run full-pass-2, seeds 1 to 7 had judged 163 of
+the 253 windows (64%). On the final layout of run closure-1, sign-off's DRC
+ran with seeds 1 (the sign-off run) to 10 (``--only drc --seed N``, each
+with its own ``--out``, three threads each), and every seed passed with 0
+violations::
+
+  seed   1   2   3   4   5   6   7   8   9   10
+  new   51  34  31  17  12  10   8   7   4    6
+  total 51  85 116 133 145 155 163 170 174  180
+
+That is 180 of 253 windows (71.1%), in ``runs/closure/drc_windows.txt``.
+The draw favours windows with many signal wires. Of the 73 windows that no
+seed drew, 63 lie over the SRAM columns (x 79 to 207 um), where the SRAMs are
+black boxes and only M5 to M7 carry signals, and 10 at the die's corners and
+east edge. At four to six new windows a seed of 19 minutes, the rest would
+have taken some hours more, so the count stopped there. The layout of the
+release run is the same (record *Release 1.0*).
 
 Mutants (R22)
 -------------
