@@ -206,7 +206,7 @@ commit     change
 =========  ===================================================================
 af7bfbf    Plan designed from the floorplan; it replaces the figures measured
            on the final database of run full-pass-2.
-(next)     Counters to core read register: budget 576, one a bit, for 288.
+c2d2ee3    Counters to core read register: budget 576, one a bit, for 288.
            The final database of run closure-1 has 346 hold delay cells
            (HB4xp67) and 4 buffers on this segment, 232 repeaters in run
            full-pass-2, so the budget's reason (fan-out only) was wrong.
