@@ -207,3 +207,19 @@ marked open.
        time limit, also with four times the time. Listed as open.
      - mutants check (28 of 30, 20 of 20 in control logic), with both
        survivors listed
+   * - R23
+     - The bus plan's lengths are upper bounds, the largest distance between
+       two regions plus 25%, so they cannot show a routed length within 10%.
+       On the final database of run closure-1 the port-0 read bus from the
+       SRAMs to read station 1 routed 63.5 um a bit against 252.6 um planned,
+       the request bus 14.9 against 375.3 and the level bus 8.4 against
+       406.1. Most stations are bound only to large regions or to the whole
+       core, the repeater figures are ceilings (table broadcast 1,142 against
+       1,824), most rows allow every signal layer, and the mapper request
+       pins have no row.
+     - serious
+     - Open: station arrays placed by script before global placement, each
+       segment's lengths planned from the fixed positions of its ends, exact
+       repeater counts, and a check that holds the mean and the longest bit
+       within 10%.
+     - bus plan check on the next full run
