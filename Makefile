@@ -36,6 +36,7 @@ YOSYS_MAX_THREADS := $(THREADS)
 
 RTL_FILES := $(shell python3 flow/design_files.py $(DESIGN_JSON) files)
 OPENROAD_COMMON := flow/common.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl
+BUS_PLAN_FILES := doc/bus_plan.csv doc/bus_plan_bits.csv doc/bus_plan_stations.csv
 
 .PHONY: all synth floorplan pins macros pdn place cts route eco final views signoff clean-flow FORCE
 all: place
@@ -105,8 +106,8 @@ pdn: $(FLOW_DIR)/pdn/txc.odb
 
 # placement and scan chains
 $(FLOW_DIR)/place/inputs.sha256: $(FLOW_DIR)/pdn/txc.odb FORCE
-	$(call content_stamp,$< flow/place.tcl flow/scan.tcl flow/picture.py scripts/check_bus_plan.tcl \
-	  doc/bus_plan.csv doc/bus_plan_regions.csv $(OPENROAD_COMMON),\
+	$(call content_stamp,$< flow/place.tcl flow/scan.tcl flow/picture.py flow/stations.tcl flow/bus_chains.tcl \
+	  scripts/check_bus_plan.tcl $(BUS_PLAN_FILES) $(OPENROAD_COMMON),\
 	  $(VT_LIST) $(PLACE_DENSITY) $(SCAN_CHAINS) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
 	  $(CHANNEL_WIDTH) $(MACRO_HALO))
 $(FLOW_DIR)/place/txc.odb: $(FLOW_DIR)/place/inputs.sha256
@@ -116,7 +117,7 @@ $(FLOW_DIR)/place/placement.png: $(FLOW_DIR)/place/txc.odb
 place: $(FLOW_DIR)/place/txc.odb $(FLOW_DIR)/place/placement.png
 
 # clock trees and repair at both corners
-OPENROAD_CORNERS := $(OPENROAD_COMMON) flow/corners.tcl
+OPENROAD_CORNERS := $(OPENROAD_COMMON) flow/corners.tcl flow/bus_chains.tcl $(BUS_PLAN_FILES)
 $(FLOW_DIR)/cts/inputs.sha256: $(FLOW_DIR)/place/txc.odb FORCE
 	$(call content_stamp,$< flow/cts.tcl $(OPENROAD_CORNERS),\
 	  $(VT_LIST) $(MACRO_HALO) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SRAM_HOLD_MARGIN))

@@ -1,3 +1,5 @@
+source flow/bus_chains.tcl
+
 # Views at the slow and fast corners, loaded together for repair and reports
 # after the clock tree. The SRAM has one Liberty view, read for both.
 proc read_corner_views {} {
@@ -46,9 +48,4 @@ proc report_corner_slack {file} {
 # A pin's clock uncertainty replaces its clock's own 8 ps, so the two add here.
 proc hold_sram_inputs {} {
   set_clock_uncertainty -hold [expr {8.0 + $::env(SRAM_HOLD_MARGIN)}] [get_pins *.u_macro/clk]
-}
-
-# The read bus from the SRAMs to read station 1 is planned without repeaters.
-proc keep_read_bus {} {
-  set_dont_touch [get_nets -of_objects [get_pins *.u_macro/rd_out*]]
 }

@@ -209,11 +209,13 @@ report_corner_slack $report_file
 # The SRAM inputs need about 50 ps of hold, which takes delay cells on most
 # of them; the platform's dont-use list bars the hold buffers.
 hold_sram_inputs
-keep_read_bus
+bus_keep_nets setup
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0
+bus_keep_nets hold
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+bus_keep_nets setup
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 63 "placement is not legal after repair: $message"

@@ -49,11 +49,13 @@ foreach inst [$block getInsts] {
 }
 
 hold_sram_inputs
-keep_read_bus
+bus_keep_nets setup
 global_route -start_incremental
 # The margins cover the difference between this extraction and sign-off's.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+bus_keep_nets hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+bus_keep_nets setup
 repair_timing -setup -setup_margin 0
 
 # New and resized cells are legalized; the others stay where they are.

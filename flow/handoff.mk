@@ -40,7 +40,8 @@ $(HANDOFF_DIR)/txc_shift.sdc:
 	cp $(SHIFT_SDC) $@
 
 # bus plan and the pin order of the RTL freeze
-$(HANDOFF_DIR)/bus_plan.rst $(HANDOFF_DIR)/bus_plan.csv:
+BUS_PLAN_HANDOFF := bus_plan.rst bus_plan.csv bus_plan_bits.csv bus_plan_stations.csv bus_plan_misses.csv
+$(addprefix $(HANDOFF_DIR)/,$(BUS_PLAN_HANDOFF)):
 	cp doc/$(@F) $@
 $(HANDOFF_DIR)/rtl-freeze-pins.csv:
 	cp runs/$(@F) $@
@@ -66,7 +67,7 @@ $(HANDOFF_WORK)/netlist_physical.tsv: $(HANDOFF_DIR)/txc_physical.v
 # the others share the remaining places.
 HANDOFF_FILES := $(addprefix $(HANDOFF_WORK)/,block_slow.tsv block_fast.tsv) \
   $(addprefix $(HANDOFF_DIR)/,txc.gds txc.lef txc.v txc.spef txc_slow.lib txc_fast.lib txc_func.sdc txc_shift.sdc \
-    bus_plan.rst bus_plan.csv rtl-freeze-pins.csv) \
+    $(BUS_PLAN_HANDOFF) rtl-freeze-pins.csv) \
   $(addprefix $(HANDOFF_WORK)/,database.tsv views_slow.tsv views_fast.tsv netlist.tsv netlist_physical.tsv) \
   $(foreach corner,slow fast,$(foreach mode,func shift,$(HANDOFF_DIR)/timing/$(mode)_$(corner)_ports.rpt))
 handoff-files: $(HANDOFF_FILES)

@@ -18,22 +18,21 @@ measure-layout:
 	DATABASE=$(OWN_CHECK_ODB) CLOCKS=$(MEASURE_CLOCKS) SDC=$(FUNC_SDC) SPEF_DIR=$(OWN_CHECK_DIR)/measure \
 	openroad -exit -no_init -threads $(THREADS) scripts/measure_layout.tcl
 
-BUS_PLAN := PLAN=doc/bus_plan.csv REGIONS=doc/bus_plan_regions.csv
-
 check-bus-plan:
-	DATABASE=$(BUS_PLAN_ODB) $(BUS_PLAN) openroad -exit -no_init scripts/check_bus_plan.tcl
+	DATABASE=$(BUS_PLAN_ODB) openroad -exit -no_init scripts/check_bus_plan.tcl
 
 # each segment's planned figures beside this database's; the plan is never
 # rewritten from a measurement
 measure-bus-plan:
 	@mkdir -p $(OWN_CHECK_DIR)
-	DATABASE=$(BUS_PLAN_ODB) $(BUS_PLAN) MEASURE=$(OWN_CHECK_DIR)/bus_plan_measured.csv \
+	DATABASE=$(BUS_PLAN_ODB) MEASURE=$(OWN_CHECK_DIR)/bus_plan_measured.csv \
 	openroad -exit -no_init scripts/check_bus_plan.tcl
 
-# the plan's tables from the floorplan settings (generated, committed)
-bus-plan:
-	$(PYTHON_EXE) scripts/bus_plan.py $(DIE_OUTLINE) $(BAND_START) $(CHANNEL_WIDTH) \
-	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef doc
+# The plan's tables from the power grid stage's database, which holds the
+# frozen floorplan, the pins and the SRAMs (generated, committed). The
+# placement stage stops when its stations differ from them.
+bus-plan: $(FLOW_DIR)/pdn/txc.odb
+	PDN_ODB=$< PLAN_DIR=doc openroad -exit -no_init -threads $(THREADS) scripts/plan_buses.tcl
 
 own-checks: scan-shift-sim four-state-sim measure-layout check-bus-plan
 

@@ -13,34 +13,30 @@ foreach iterm [$scan_tie_net getITerms] {
   }
 }
 
+# station arrays of the bus plan, fixed before global placement
+source flow/stations.tcl
+source flow/bus_chains.tcl
+set placed [place_stations]
+lassign [bus_read_table doc/bus_plan_stations.csv] header planned
+if {[llength $planned] != $placed} {
+  utl::error FLW 53 "$placed station registers placed, [llength $planned] in the plan: make bus-plan"
+}
+foreach row $planned {
+  set inst [station_inst [dict get $row instance]]
+  lassign [$inst getLocation] x y
+  if {abs([station_um $x] - [dict get $row x_um]) > 0.0005 || abs([station_um $y] - [dict get $row y_um]) > 0.0005} {
+    utl::error FLW 54 "[dict get $row instance] placed away from the plan's position: make bus-plan"
+  }
+}
+utl::info FLW 55 "$placed station registers fixed at the plan's positions"
+
+# Timing-driven global placement keeps the buffers of its own repair, so
+# the kept segments are don't-touch while it runs.
+bus_keep_nets setup
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-
-# write registers
-# Each column's write registers belong in its own slot, where the SRAM's pins
-# face west into the channel. Global placement pulled many of them across the
-# SRAM into the next channel east (bus plan check, run full-pass-2), so those
-# outside their slot move into their own channel before legalization.
-set band_start [[odb::dbDoubleProperty_find $block sram_band_start] getValue]
-set band_end [[odb::dbDoubleProperty_find $block sram_band_end] getValue]
-set slot [expr {($band_end - $band_start) / 8.0}]
-set channel_width $::env(CHANNEL_WIDTH)
-lassign $::env(MACRO_HALO) halo_x halo_y
-set moved 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_port[01]\.g_column\\?\[(\d+)\\?\]\.u_write\.} [$inst getName] -> column]} continue
-  set west [expr {$band_start + $column * $slot}]
-  lassign [$inst getLocation] x y
-  set x [ord::dbu_to_microns $x]
-  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-  set centre [expr {$x + $width / 2.0}]
-  if {$centre >= $west && $centre <= $west + $slot - $halo_x} continue
-  set target [expr {$centre < $west ? $west + $halo_x : $west + $channel_width - $halo_x - $width}]
-  $inst setLocation [ord::microns_to_dbu $target] $y
-  incr moved
-}
-utl::info FLW 51 "$moved write registers moved into their own channel"
 
 # The partial blockages over the write channels steer global placement only;
 # the legalizer would take them as hard and find no room for the channel's
@@ -52,10 +48,55 @@ foreach blockage [$block getBlockages] {
 }
 
 # scan chains
+# Stitching and the port buffers connect to the kept nets, which are kept
+# again once both are in.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 source flow/scan.tcl
 stitch_scan_chains $::env(SCAN_CHAINS) $::env(STAGE_DIR)/scan_chains.rpt
 odb::dbInst_destroy [$block findInst scan_tie_low]
 odb::dbNet_destroy $scan_tie_net
+
+# A kept net is not repaired, so each of its loads off the plan's chains
+# that lies more than 25 um from the driver, such as a scan link or the
+# buffer controller's own use of a station register, is moved behind a
+# buffer beside the driver.
+lassign [bus_kept_chains] kept_nets chain_loads
+set side_buffers 0
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach net [dict keys $kept_nets] {
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [bus_end_centre $driver] x0 y0
+  set far {}
+  foreach load [concat [$net getITerms] [$net getBTerms]] {
+    if {$load eq $driver || [dict exists $chain_loads $load]} continue
+    if {![bus_is_port $load] && ([$load getSigType] ne "SIGNAL" || [$load getIoType] ne "INPUT")} continue
+    lassign [bus_end_centre $load] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > [ord::microns_to_dbu 25.0]} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} continue
+  set buffer [odb::dbInst_create $block $buffer_master bus_side_$side_buffers]
+  set side [odb::dbNet_create $block bus_side_net_$side_buffers]
+  foreach load $far {
+    $load disconnect
+    $load connect $side
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $side
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr side_buffers
+}
+utl::info FLW 56 "$side_buffers kept nets have their distant side loads behind a buffer"
 
 # electrical repair and legal placement
 # Port buffers and the scan_en tree are built with the case analysis on
@@ -64,6 +105,7 @@ odb::dbNet_destroy $scan_tie_net
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+bus_keep_nets setup
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
@@ -90,14 +132,13 @@ puts [exec head -12 $report_file]
 # bus plan stations on the placed database
 write_db $::env(STAGE_DIR)/stations.odb
 set ::env(DATABASE) $::env(STAGE_DIR)/stations.odb
-set ::env(PLAN) doc/bus_plan.csv
-set ::env(REGIONS) doc/bus_plan_regions.csv
 set ::env(STATIONS) 1
 set failed [catch {exec openroad -exit -no_init scripts/check_bus_plan.tcl > $::env(STAGE_DIR)/bus_plan.rpt 2>@1}]
 file delete $::env(STAGE_DIR)/stations.odb
 puts [exec grep -E "^(FAIL|bus plan)" $::env(STAGE_DIR)/bus_plan.rpt]
 if {$failed} {
-  utl::error FLW 52 "stations outside the bus plan's regions, see $::env(STAGE_DIR)/bus_plan.rpt"
+  write_db $::env(STAGE_DIR)/failed.odb
+  utl::error FLW 52 "stations away from the bus plan, see $::env(STAGE_DIR)/bus_plan.rpt"
 }
 
 write_checkpoint $::env(STAGE_DIR)

@@ -32,10 +32,12 @@ report_corner_slack $report_file
 # margin left 8 pins up to 3.7% over the 320 ps slew limit, and a 5 ps hold
 # margin left 1.6 ps of hold slack at FF after extraction.
 hold_sram_inputs
-keep_read_bus
+bus_keep_nets setup
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 10
+bus_keep_nets hold
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+bus_keep_nets setup
 
 # The resizer keeps the routes of the nets it changes; only the nets of the
 # cells that legalization moves are routed again.

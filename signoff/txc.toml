@@ -128,7 +128,7 @@ needs = ["build/flow/place/txc.odb"]
 name = "bus_plan_station_moved"
 build = "openroad -exit -no_init tests/faults/bus_plan_station_moved.tcl"
 command = "make check-bus-plan BUS_PLAN_ODB=build/flow/final/txc.odb"
-says = "FAIL read, port 0, SRAM to read station 1 stations"
+says = "FAIL stations u_port0.u_read.station1_data_q[*]_reg"
 needs = ["build/flow/final/txc.odb"]
 release = true
 
@@ -137,5 +137,13 @@ name = "bus_plan_repeater"
 build = "openroad -exit -no_init tests/faults/bus_plan_repeater.tcl"
 command = "make check-bus-plan BUS_PLAN_ODB=build/flow/final/txc.odb"
 says = "FAIL read, port 0, SRAM to read station 1 repeaters"
+needs = ["build/flow/final/txc.odb"]
+release = true
+
+[[fault]]
+name = "bus_plan_length_short"
+build = "python3 tests/faults/bus_plan_length_short.py"
+command = "make check-bus-plan BUS_PLAN_ODB=build/flow/final/txc.odb"
+says = "FAIL read, port 0, SRAM to read station 1 mean length"
 needs = ["build/flow/final/txc.odb"]
 release = true

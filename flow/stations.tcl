@@ -1,0 +1,289 @@
+# Station arrays of the bus plan, placed before global placement at
+# positions derived from the pins, the SRAMs and the rows of the floorplan.
+# The placement stage and the plan generator both call place_stations, so
+# the plan's positions are the ones that the flow uses.
+
+proc station_um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc station_box_centre {box} {
+  return [list [station_um [expr {([$box xMin] + [$box xMax]) / 2}]] [station_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# instance by its plain name, as the netlist writes it
+proc station_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 70 "station register $name is not in the netlist"
+  }
+  return $inst
+}
+
+proc station_port_y {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 71 "no port $name"
+  }
+  return [lindex [station_box_centre [[lindex [$bterm getBPins] 0] getBBox]] 1]
+}
+
+proc station_sram {port column} {
+  return [station_inst "u_port$port.g_column\[$column\].u_sram.u_macro"]
+}
+
+proc station_sram_pin_y {port column pin} {
+  set iterm [[station_sram $port $column] findITerm $pin]
+  return [lindex [station_box_centre [$iterm getBBox]] 1]
+}
+
+# Row occupancy in sites. Rows are keyed by their lower edge; a row piece
+# beside an SRAM column keeps its own extent.
+proc station_rows_init {} {
+  global station_rows station_used station_site
+  set block [ord::get_db_block]
+  set station_rows {}
+  set station_used {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set station_site [[$row getSite] getWidth]
+    dict lappend station_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getHeight]]
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    station_mark $inst
+  }
+}
+
+proc station_mark {inst} {
+  global station_used station_site
+  set box [$inst getBBox]
+  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $station_site} {
+    dict set station_used [$box yMin],[expr {$x / $station_site}] 1
+  }
+}
+
+proc station_free {row_y x width} {
+  global station_rows station_used station_site
+  foreach piece [dict get $station_rows $row_y] {
+    lassign $piece x0 x1
+    if {$x < $x0 || $x + $width > $x1} continue
+    for {set site [expr {$x / $station_site}]} {$site * $station_site < $x + $width} {incr site} {
+      if {[dict exists $station_used $row_y,$site]} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
+
+# The free legal site nearest to a target centre, searched over the nearest
+# rows and outward along each; the register is fixed there.
+proc station_place {name x_um y_um} {
+  global station_rows station_site stations_placed
+  set inst [station_inst $name]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set target_x [expr {round($x_um * $dbu) - $width / 2}]
+  set target_y [expr {round($y_um * $dbu) - $height / 2}]
+  set best {}
+  set rows [lsort -integer [dict keys $station_rows]]
+  foreach row_y $rows {
+    set dy [expr {abs($row_y - $target_y)}]
+    if {$dy > 8 * $height} continue
+    if {[llength $best] && $dy >= [lindex $best 0]} continue
+    set x [expr {round(double($target_x) / $station_site) * $station_site}]
+    for {set step 0} {$step < 400} {incr step} {
+      set found {}
+      foreach candidate [list [expr {$x + $step * $station_site}] [expr {$x - $step * $station_site}]] {
+        if {[station_free $row_y $candidate $width]} {
+          set found $candidate
+          break
+        }
+      }
+      if {$found ne ""} {
+        set cost [expr {$dy + abs($found - $target_x)}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $row_y $found]
+        }
+        break
+      }
+      if {[llength $best] && $dy + $step * $station_site >= [lindex $best 0]} break
+    }
+  }
+  if {![llength $best]} {
+    utl::error FLW 72 "no free site near ([format %.3f $x_um], [format %.3f $y_um]) for $name"
+  }
+  lassign $best cost row_y x
+  foreach piece [dict get $station_rows $row_y] {
+    lassign $piece x0 x1 orient
+    if {$x >= $x0 && $x + $width <= $x1} break
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  station_mark $inst
+  lappend stations_placed $inst
+  return $inst
+}
+
+proc place_stations {} {
+  global stations_placed
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_left [station_um [$core xMin]]
+  set core_right [station_um [$core xMax]]
+  set middle [station_um [expr {([$core yMin] + [$core yMax]) / 2}]]
+  set band_start [[odb::dbDoubleProperty_find $block sram_band_start] getValue]
+  set band_end [[odb::dbDoubleProperty_find $block sram_band_end] getValue]
+  lassign $::env(MACRO_HALO) halo_x halo_y
+  set flop [station_um [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]]
+  set stations_placed {}
+  station_rows_init
+
+  foreach port {0 1} {
+    set side [expr {$port == 0 ? 1.0 : -1.0}]
+
+    # Client pins to input registers, level with the pins, then the
+    # descrambler. Each history register stands beside the input register
+    # that loads it. A descrambled bit is the XOR of three scrambled bits
+    # (x^58 + x^39 + 1), and its register stands level with the middle one
+    # of the three in height, which is where the XOR gates belong.
+    set input_x [expr {$core_left + 3.0}]
+    set history_x [expr {$core_left + 5.5}]
+    set descrambled_x [expr {$core_left + 8.0}]
+    station_place "u_port$port.input_valid_q_reg" $input_x [station_port_y c${port}_valid]
+    foreach lane {0 1} {
+      for {set bit 0} {$bit < 66} {incr bit} {
+        station_place "u_port$port.input_blk${lane}_q\[$bit\]_reg" $input_x [station_port_y "c${port}_blk$lane\[$bit\]"]
+      }
+    }
+    for {set bit 0} {$bit < 58} {incr bit} {
+      station_place "u_port$port.u_descrambler.history_q\[$bit\]_reg" $history_x \
+        [station_port_y "c${port}_blk1\[[expr {$bit + 6}]\]"]
+    }
+    for {set bit 0} {$bit < 128} {incr bit} {
+      if {$bit < 39} {
+        set tap [expr {$bit + 70}]
+      } elseif {$bit < 58} {
+        set tap $bit
+      } else {
+        set tap [expr {$bit - 39}]
+      }
+      set lane [expr {$bit / 64}]
+      station_place "u_port$port.u_descrambler.descrambled_blk${lane}_q\[[expr {$bit % 64}]\]_reg" $descrambled_x \
+        [station_port_y "c${port}_blk[expr {$tap / 64}]\[[expr {$tap % 64}]\]"]
+    }
+    foreach lane {0 1} {
+      foreach bit {64 65} {
+        station_place "u_port$port.u_descrambler.descrambled_blk${lane}_q\[$bit\]_reg" $descrambled_x \
+          [station_port_y "c${port}_blk$lane\[$bit\]"]
+      }
+    }
+
+    # request register beside its pin
+    station_place "u_port$port.u_buffer.request_q_reg" [expr {$core_right - 1.5}] [station_port_y m${port}_req]
+
+    # Entry station at the band's west mouth, four registers a row on the two
+    # rows of each SRAM data pin, column 7 nearest the band. Each column's
+    # write registers stand in its channel beside the SRAM's data pins.
+    set mouth [expr {$band_start - $halo_x - 0.5}]
+    for {set column 0} {$column < 8} {incr column} {
+      set sram_x [station_um [[[station_sram $port $column] getBBox] xMin]]
+      for {set bit 0} {$bit < 34} {incr bit} {
+        set y [station_sram_pin_y $port $column "wd_in\[$bit\]"]
+        if {$bit < 33} {
+          set entry [expr {33 * $column + $bit}]
+          if {$entry < 257} {
+            set name "u_port$port.u_compactor.entry_blk_q\[$entry\]_reg"
+          } elseif {$entry < 262} {
+            set name "u_port$port.u_compactor.entry_mark_q\[[expr {$entry - 257}]\]_reg"
+          } elseif {$entry == 262} {
+            set name "u_port$port.u_buffer.dropped_q_reg"
+          } else {
+            set name "u_port$port.u_buffer.sequence_q_reg"
+          }
+          set slot [expr {7 - $column}]
+          station_place $name [expr {$mouth - ($slot % 4 + 0.5) * $flop}] \
+            [expr {$y + ($slot < 4 ? 0.135 : -0.135)}]
+          station_place "u_port$port.g_column\[$column\].u_write.write_data_q\[$bit\]_reg" \
+            [expr {$sram_x - $halo_x - 0.5 - $flop / 2.0}] $y
+        } else {
+          station_place "u_port$port.g_column\[$column\].u_write.write_parity_q_reg" \
+            [expr {$sram_x - $halo_x - 0.5 - $flop / 2.0}] $y
+        }
+      }
+    }
+
+    # Read station 1 east of the band, level with its bits' SRAM pins, four
+    # registers a row on the two rows of each pin.
+    set east [expr {$band_end + $halo_x + 0.5}]
+    for {set column 0} {$column < 8} {incr column} {
+      for {set bit 0} {$bit < 34} {incr bit} {
+        set y [station_sram_pin_y $port $column "rd_out\[$bit\]"]
+        station_place "u_port$port.u_read.station1_data_q\[[expr {34 * $column + $bit}]\]_reg" \
+          [expr {$east + ($column % 4 + 0.5) * $flop}] [expr {$y + ($column < 4 ? 0.135 : -0.135)}]
+      }
+    }
+
+    # station 2 and output registers facing their east pins, in pin order
+    station_place "u_port$port.u_read.output_valid_q_reg" [expr {$core_right - 3.0}] [station_port_y m${port}_valid]
+    for {set column 0} {$column < 8} {incr column} {
+      for {set bit 0} {$bit < 34} {incr bit} {
+        if {$bit < 33} {
+          set entry [expr {33 * $column + $bit}]
+          set pin [expr {$entry < 257 ? "m${port}_blk\[$entry\]" : "m${port}_mark\[[expr {$entry - 257}]\]"}]
+          set output "u_port$port.u_read.output_entry_q\[$entry\]_reg"
+        } else {
+          set pin "m${port}_par\[$column\]"
+          set output "u_port$port.u_read.output_parity_q\[$column\]_reg"
+        }
+        set y [station_port_y $pin]
+        station_place $output [expr {$core_right - 3.0}] $y
+        station_place "u_port$port.u_read.station2_data_q\[[expr {34 * $column + $bit}]\]_reg" \
+          [expr {$core_right - 8.0}] $y
+      }
+    }
+
+    # Level register in the centre channel at the east end of the band, so
+    # that the buffer controller stands between the request register and the
+    # SRAMs' address pins. Level station at the band's west mouth, the fill
+    # engine's mode registers beside it.
+    set level_y [expr {$middle + $side * 2.0}]
+    for {set bit 0} {$bit < 9} {incr bit} {
+      station_place "u_port$port.u_buffer.level_q\[$bit\]_reg" [expr {$band_end - 8.0 + ($bit - 4) * $flop}] $level_y
+      station_place "u_port$port.u_level_station.data_q\[$bit\]_reg" \
+        [expr {$band_start - $halo_x - 2.0 - (8.5 - $bit) * $flop}] $level_y
+    }
+
+    # The level bus crosses the band in one cycle, about 125 um, so each bit
+    # has a planned repeater at the middle, ahead of the level station.
+    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    for {set bit 0} {$bit < 9} {incr bit} {
+      set register [station_inst "u_port$port.u_buffer.level_q\[$bit\]_reg"]
+      set station [station_inst "u_port$port.u_level_station.data_q\[$bit\]_reg"]
+      set input [$station findITerm D]
+      set net [$input getNet]
+      set repeater [odb::dbInst_create $block $buffer_master u_port$port.level_repeater_$bit]
+      set output [odb::dbNet_create $block u_port$port.level_repeater_net_$bit]
+      $input disconnect
+      $input connect $output
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $output
+      lassign [station_box_centre [$register getBBox]] x0
+      lassign [station_box_centre [$station getBBox]] x1
+      station_place u_port$port.level_repeater_$bit [expr {($x0 + $x1) / 2.0}] $level_y
+    }
+    set fill_x [expr {$band_start - $halo_x - 2.0 - 11.5 * $flop}]
+    station_place "u_port$port.u_fill.delete_mode_q_reg" $fill_x $level_y
+    station_place "u_port$port.u_fill.insert_mode_q_reg" [expr {$fill_x - $flop}] $level_y
+  }
+  return [llength $stations_placed]
+}
