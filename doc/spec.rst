@@ -287,16 +287,20 @@ half and port 1 the south half, and data flows west to east in each half.
   orientation R0 or MX, so that each SRAM's pins (all on its west edge, M4)
   face the writer. The channel west of each column holds that column's write
   registers and address select. The centre channel between the SRAM rows
-  carries the request and level nets. Each column's write registers are
-  placed in its own channel.
+  carries the request and level nets. Each column's write registers stand
+  in its own channel beside the SRAM's data pins.
 * East region: read stations, parity check and output registers along the
   east pins.
 
 Client pins on the west edge and mapper pins on the east edge use M4 and M6,
 port 0 to the north, each bus in bit order. AXI, scan, clock and reset pins
 are on the north edge. Signals route on M1 to M7; M8 and M9 carry only power.
-Buses over the SRAMs run on M5 to M7, the only layers free there. The bus plan
-gives each bus its stations, layers, repeaters and lengths.
+Buses over the SRAMs run on M5 to M7, the only layers free there. The
+registers at both ends of every long bus (input, descrambled, entry, column
+write, read station, output, request and level registers) are placed by
+script before global placement, at positions that the pins, the SRAMs and
+the rows fix, and each bus's routed lengths are planned from them
+(*Bastidon-TXC bus plan*).
 
 Clocks, scan and power
 ----------------------

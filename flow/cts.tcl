@@ -71,6 +71,30 @@ set balance_note [format "balance: %d %s buffers on %s, clk %.1f ps, axi_clk %.1
   $balance_count $balance_cell $early [mean_arrival clk] [mean_arrival axi_clk]]
 puts $balance_note
 
+# Port registers: those that an input reaches or that reach an output,
+# scan ports aside. Their arrivals are judged against each clock's mean.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_registers {}
+set port_pins [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+  [get_fanin -to $data_outputs -startpoints_only -flat]]
+foreach pin $port_pins {
+  if {![$pin is_top_level_port]} {
+    lappend port_registers [sta::get_full_name [$pin instance]]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+
 # SRAM clock taps
 # Every clk tree buffer ahead of the clock gates can feed an SRAM's own
 # buffer. An SRAM takes the latest tap within 25 um of its clock pin that
@@ -153,7 +177,49 @@ foreach iterm $sram_clock_pins {
   $iterm connect $net
   $buffer setLocation [expr {$pin_x - $halo_x - [$sram_buffer_master getWidth] - [ord::microns_to_dbu 0.2]}] $pin_y
   $buffer setPlacementStatus PLACED
-  lappend sram_buffers [list $iterm $buffer $pin_x $pin_y 60.0]
+  lappend sram_buffers [list $iterm $buffer $pin_x $pin_y 60.0 $sram_target sram]
+  incr index
+}
+
+# Port registers late on their leaf
+# The tree builder hangs the few ungated registers at the east edge (request
+# and output valid registers) on a leaf buffer in the band, over 100 um away,
+# which put them up to 47 ps after the mean arrival, against the 50 ps that
+# sign-off allows. A port register more than 20 ps after the mean gets a
+# buffer of its own beside the tap whose arrival, with the buffer and the
+# wire to the register, comes nearest the mean. The wire is first taken at 0.65 ps a
+# um after 25 ps in the buffer, then at what each pass measured.
+proc choose_register_tap {taps pin_x pin_y target slope} {
+  set best {}
+  foreach tap $taps {
+    lassign $tap tap_iterm arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set error [expr {abs($arrival + 25.0 + $slope * [ord::dbu_to_microns $distance] - $target)}]
+    if {![llength $best] || $error < [lindex $best 3]} {
+      set best [list $tap_iterm $arrival $distance $error]
+    }
+  }
+  return [lrange $best 0 2]
+}
+set register_target [mean_arrival clk]
+set late_registers {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  if {[sta::get_full_name [$pin instance]] ni $port_registers} continue
+  if {[sta::time_sta_ui [dict get $corners slow]] - $register_target > 20.0} {
+    lappend late_registers [sta::sta_to_db_pin $pin]
+  }
+}
+foreach iterm $late_registers {
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  $iterm disconnect
+  set buffer [odb::dbInst_create $block $sram_buffer_master port_clock_buffer_$index]
+  set net [odb::dbNet_create $block port_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $iterm $buffer $pin_x $pin_y 0.65 $register_target register]
   incr index
 }
 
@@ -161,8 +227,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set tap_lines {}
   set updated {}
   foreach entry $sram_buffers {
-    lassign $entry iterm buffer pin_x pin_y offset
-    set choice [choose_tap $taps $pin_x $pin_y [expr {$sram_target - $offset}] $tap_reach]
+    lassign $entry iterm buffer pin_x pin_y offset target kind
+    if {$kind eq "sram"} {
+      set choice [choose_tap $taps $pin_x $pin_y [expr {$target - $offset}] $tap_reach]
+    } else {
+      set choice [choose_register_tap $taps $pin_x $pin_y $target $offset]
+    }
     if {$choice eq ""} {
       utl::error FLW 61 "no clk tree buffer arrives early enough for [[$iterm getInst] getName]"
     }
@@ -172,15 +242,23 @@ for {set pass 0} {$pass < 3} {incr pass} {
       $input disconnect
     }
     $input connect [$tap_iterm getNet]
-    lappend updated [list $iterm $buffer $pin_x $pin_y $offset $tap_iterm $tap_arrival $distance]
+    if {$kind eq "register"} {
+      $buffer setLocation {*}[[$tap_iterm getInst] getLocation]
+    }
+    lappend updated [list $iterm $buffer $pin_x $pin_y $offset $target $kind $tap_iterm $tap_arrival $distance]
   }
   estimate_parasitics -placement
   set sram_buffers {}
   foreach entry $updated {
-    lassign $entry iterm buffer pin_x pin_y offset tap_iterm tap_arrival distance
+    lassign $entry iterm buffer pin_x pin_y offset target kind tap_iterm tap_arrival distance
     set arrival [pin_arrival $iterm]
-    lappend sram_buffers [list $iterm $buffer $pin_x $pin_y [expr {$arrival - $tap_arrival}]]
-    lappend tap_lines [format "%-44s tap %-28s %6.1f ps %5.1f um, sram %6.1f ps" [[$iterm getInst] getName] \
+    if {$kind eq "sram"} {
+      set offset [expr {$arrival - $tap_arrival}]
+    } else {
+      set offset [expr {max(0.1, ($arrival - $tap_arrival - 25.0) / max(1.0, [ord::dbu_to_microns $distance]))}]
+    }
+    lappend sram_buffers [list $iterm $buffer $pin_x $pin_y $offset $target $kind]
+    lappend tap_lines [format "%-44s tap %-28s %6.1f ps %5.1f um, clock pin %6.1f ps" [[$iterm getInst] getName] \
       [[$tap_iterm getInst] getName] $tap_arrival [ord::dbu_to_microns $distance] $arrival]
   }
 }
@@ -197,6 +275,7 @@ read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 check_constraints
+
 
 set channel [open $report_file a]
 puts $channel "before repair"
@@ -233,29 +312,6 @@ foreach corner {slow fast} {
   report_clock_skew -hold -scenes $corner -digits 1 >> $report_file
 }
 
-# Port registers: those that an input reaches or that reach an output,
-# scan ports aside. Their arrivals are judged against each clock's mean.
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![string match scan_* [get_name $port]]} {
-    lappend data_inputs $port
-  }
-}
-set data_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_name $port]]} {
-    lappend data_outputs $port
-  }
-}
-set port_registers {}
-set port_pins [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
-  [get_fanin -to $data_outputs -startpoints_only -flat]]
-foreach pin $port_pins {
-  if {![$pin is_top_level_port]} {
-    lappend port_registers [sta::get_full_name [$pin instance]]
-  }
-}
-set port_registers [lsort -unique $port_registers]
 set channel [open $report_file a]
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   foreach corner {slow fast} {

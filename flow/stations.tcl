@@ -134,6 +134,19 @@ proc station_place {name x_um y_um} {
   return $inst
 }
 
+# register of entry bit e: the 257-bit block, five markers, then the dropped
+# and sequence markers of the buffer controller
+proc entry_station {port entry} {
+  if {$entry < 257} {
+    return "u_port$port.u_compactor.entry_blk_q\[$entry\]_reg"
+  } elseif {$entry < 262} {
+    return "u_port$port.u_compactor.entry_mark_q\[[expr {$entry - 257}]\]_reg"
+  } elseif {$entry == 262} {
+    return "u_port$port.u_buffer.dropped_q_reg"
+  }
+  return "u_port$port.u_buffer.sequence_q_reg"
+}
+
 proc place_stations {} {
   global stations_placed
   set block [ord::get_db_block]
@@ -191,45 +204,43 @@ proc place_stations {} {
     # request register beside its pin
     station_place "u_port$port.u_buffer.request_q_reg" [expr {$core_right - 1.5}] [station_port_y m${port}_req]
 
-    # Entry station at the band's west mouth, four registers a row on the two
-    # rows of each SRAM data pin, column 7 nearest the band. Each column's
-    # write registers stand in its channel beside the SRAM's data pins.
+    # The entry and read buses cross the SRAMs on M6, 34 bits a column each
+    # way, which the 18 um of either pin group cannot carry in one height
+    # (282 M6 tracks). Each column and bit gets a height of its own across
+    # the whole SRAM row instead, bit b of column c in slot 8b + c counted
+    # from the SRAM's read pins, which the entry bit to the column and the
+    # read bit from it share, since they never overlap in x. The entry
+    # station at the band's west mouth and read station 1 east of the band
+    # stand at those heights, two registers a row; each column's write
+    # registers stand in its channel beside the SRAM's data pins.
+    set sram_box [[station_sram $port 0] getBBox]
+    set row_bottom [expr {[station_um [$sram_box yMin]] + 0.5}]
+    set row_top [expr {[station_um [$sram_box yMax]] - 0.5}]
+    set slot_pitch [expr {($row_top - $row_bottom) / 272.0}]
+    set read_first [station_sram_pin_y $port 0 "rd_out\[0\]"]
     set mouth [expr {$band_start - $halo_x - 0.5}]
+    set east [expr {$band_end + $halo_x + 0.5}]
     for {set column 0} {$column < 8} {incr column} {
       set sram_x [station_um [[[station_sram $port $column] getBBox] xMin]]
       for {set bit 0} {$bit < 34} {incr bit} {
-        set y [station_sram_pin_y $port $column "wd_in\[$bit\]"]
+        set slot [expr {8 * $bit + $column}]
+        if {$read_first > ($row_top + $row_bottom) / 2.0} {
+          set slot_y [expr {$row_top - ($slot + 0.5) * $slot_pitch}]
+        } else {
+          set slot_y [expr {$row_bottom + ($slot + 0.5) * $slot_pitch}]
+        }
+        set side [expr {$slot % 2}]
         if {$bit < 33} {
-          set entry [expr {33 * $column + $bit}]
-          if {$entry < 257} {
-            set name "u_port$port.u_compactor.entry_blk_q\[$entry\]_reg"
-          } elseif {$entry < 262} {
-            set name "u_port$port.u_compactor.entry_mark_q\[[expr {$entry - 257}]\]_reg"
-          } elseif {$entry == 262} {
-            set name "u_port$port.u_buffer.dropped_q_reg"
-          } else {
-            set name "u_port$port.u_buffer.sequence_q_reg"
-          }
-          set slot [expr {7 - $column}]
-          station_place $name [expr {$mouth - ($slot % 4 + 0.5) * $flop}] \
-            [expr {$y + ($slot < 4 ? 0.135 : -0.135)}]
+          station_place [entry_station $port [expr {33 * $column + $bit}]] \
+            [expr {$mouth - ($side + 0.5) * $flop}] $slot_y
           station_place "u_port$port.g_column\[$column\].u_write.write_data_q\[$bit\]_reg" \
-            [expr {$sram_x - $halo_x - 0.5 - $flop / 2.0}] $y
+            [expr {$sram_x - $halo_x - 0.5 - $flop / 2.0}] [station_sram_pin_y $port $column "wd_in\[$bit\]"]
         } else {
           station_place "u_port$port.g_column\[$column\].u_write.write_parity_q_reg" \
-            [expr {$sram_x - $halo_x - 0.5 - $flop / 2.0}] $y
+            [expr {$sram_x - $halo_x - 0.5 - $flop / 2.0}] [station_sram_pin_y $port $column "wd_in\[$bit\]"]
         }
-      }
-    }
-
-    # Read station 1 east of the band, level with its bits' SRAM pins, four
-    # registers a row on the two rows of each pin.
-    set east [expr {$band_end + $halo_x + 0.5}]
-    for {set column 0} {$column < 8} {incr column} {
-      for {set bit 0} {$bit < 34} {incr bit} {
-        set y [station_sram_pin_y $port $column "rd_out\[$bit\]"]
         station_place "u_port$port.u_read.station1_data_q\[[expr {34 * $column + $bit}]\]_reg" \
-          [expr {$east + ($column % 4 + 0.5) * $flop}] [expr {$y + ($column < 4 ? 0.135 : -0.135)}]
+          [expr {$east + ($side + 0.5) * $flop}] $slot_y
       }
     }
 

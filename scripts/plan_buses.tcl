@@ -25,11 +25,12 @@ proc detour {manhattan} {
 }
 
 # Hold delay cells that hold repair may add a bit, from the hold need at FF:
-# the flop's 13 ps hold, 8 ps of uncertainty and up to 30 ps between two
-# registers' clocks, against a flop's 37 ps clock to output and one 35 ps
-# delay cell (HB4xp67). A port input has only its input buffer (18 ps).
-set hold_register 1
-set hold_input 2
+# the flop's 13 ps hold, 8 ps of uncertainty, up to 30 ps between two
+# registers' clocks and repair's 10 ps margin, less a flop's 37 ps clock to
+# output, in the smallest delay cell (HB1xp67, 15 ps). A port input has only
+# its 18 ps input buffer.
+set hold_register 2
+set hold_input 3
 
 set segments {}
 proc segment {bus port name keep hold pairs} {
@@ -39,17 +40,6 @@ proc segment {bus port name keep hold pairs} {
 
 proc sram {port column} {
   return "u_port$port.g_column\[$column\].u_sram.u_macro"
-}
-
-proc entry_register {port entry} {
-  if {$entry < 257} {
-    return "u_port$port.u_compactor.entry_blk_q\[$entry\]_reg"
-  } elseif {$entry < 262} {
-    return "u_port$port.u_compactor.entry_mark_q\[[expr {$entry - 257}]\]_reg"
-  } elseif {$entry == 262} {
-    return "u_port$port.u_buffer.dropped_q_reg"
-  }
-  return "u_port$port.u_buffer.sequence_q_reg"
 }
 
 foreach port {0 1} {
@@ -75,7 +65,7 @@ foreach port {0 1} {
   set pairs {}
   for {set column 0} {$column < 8} {incr column} {
     for {set bit 0} {$bit < 33} {incr bit} {
-      lappend pairs [list "[entry_register $port [expr {33 * $column + $bit}]]/*" \
+      lappend pairs [list "[entry_station $port [expr {33 * $column + $bit}]]/*" \
         "u_port$port.g_column\[$column\].u_write.write_data_q\[$bit\]_reg/D"]
     }
   }
