@@ -220,6 +220,12 @@ proc place_stations {} {
     set read_first [station_sram_pin_y $port 0 "rd_out\[0\]"]
     set mouth [expr {$band_start - $halo_x - 0.5}]
     set east [expr {$band_end + $halo_x + 0.5}]
+
+    # An entry bit drives up to about 150 um of wire across the band with no
+    # repeater. From the weakest scan flop such a net had up to 670 ps of
+    # slew on extracted parasitics, against 320 ps, so the entry station uses
+    # the strongest.
+    set strong_flop [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
     for {set column 0} {$column < 8} {incr column} {
       set sram_x [station_um [[[station_sram $port $column] getBBox] xMin]]
       for {set bit 0} {$bit < 34} {incr bit} {
@@ -231,8 +237,10 @@ proc place_stations {} {
         }
         set side [expr {$slot % 2}]
         if {$bit < 33} {
+          set entry [station_inst [entry_station $port [expr {33 * $column + $bit}]]]
+          $entry swapMaster $strong_flop
           station_place [entry_station $port [expr {33 * $column + $bit}]] \
-            [expr {$mouth - ($side + 0.5) * $flop}] $slot_y
+            [expr {$mouth - ($side + 0.5) * [station_um [$strong_flop getWidth]]}] $slot_y
           station_place "u_port$port.g_column\[$column\].u_write.write_data_q\[$bit\]_reg" \
             [expr {$sram_x - $halo_x - 0.5 - $flop / 2.0}] [station_sram_pin_y $port $column "wd_in\[$bit\]"]
         } else {
