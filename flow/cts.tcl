@@ -181,47 +181,107 @@ foreach iterm $sram_clock_pins {
   incr index
 }
 
-# Port registers late on their leaf
-# The tree builder hangs the few ungated registers at the east edge (request
-# and output valid registers) on a leaf buffer in the band, over 100 um away,
-# which put them up to 47 ps after the mean arrival, against the 50 ps that
-# sign-off allows. A port register more than 20 ps after the mean gets a
-# buffer of its own beside the tap whose arrival, with the buffer and the
-# wire to the register, comes nearest the mean. The wire is first taken at 0.65 ps a
-# um after 25 ps in the buffer, then at what each pass measured.
-proc choose_register_tap {taps pin_x pin_y target slope} {
+# Registers far from their leaf
+# Where few ungated registers stand far from the others, as the buffer
+# controller's at the band's east end and the request and output valid
+# registers at the east edge, the tree builder hangs them on leaf buffers in
+# the band up to 110 um away. That put the east port registers up to 47 ps
+# after the mean arrival, against the 50 ps that sign-off allows, and gave
+# 24 clock pins more than 60 ps of slew at TT. Registers more than 40 um from
+# their ungated leaf buffer are taken off it in groups that lie within 15 um
+# of each other, and each group gets a buffer of its own at its centre, fed
+# from the tap whose arrival, with the buffer and the wire to it, comes
+# nearest the mean. Buffer and wire are taken as 60 ps and 0.2 ps a um of
+# distance from the tap, as five groups measured 68 to 93 ps at 53 to 141 um
+# in a trial of this stage.
+# the clock port above a leaf through buffers alone, else nothing
+proc ungated_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc choose_register_tap {taps pin_x pin_y target} {
   set best {}
   foreach tap $taps {
     lassign $tap tap_iterm arrival x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set error [expr {abs($arrival + 25.0 + $slope * [ord::dbu_to_microns $distance] - $target)}]
+    set error [expr {abs($arrival + 60.0 + 0.2 * [ord::dbu_to_microns $distance] - $target)}]
     if {![llength $best] || $error < [lindex $best 3]} {
       set best [list $tap_iterm $arrival $distance $error]
     }
   }
   return [lrange $best 0 2]
 }
+
 set register_target [mean_arrival clk]
-set late_registers {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  if {[sta::get_full_name [$pin instance]] ni $port_registers} continue
-  if {[sta::time_sta_ui [dict get $corners slow]] - $register_target > 20.0} {
-    lappend late_registers [sta::sta_to_db_pin $pin]
+set far_registers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![string match clknet_* [$net getName]] || [ungated_port $net] ne "clk"} continue
+  foreach driver [$net getITerms] {
+    if {[$driver getIoType] ne "OUTPUT"} continue
+    lassign [$driver getAvgXY] - driver_x driver_y
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 40.0]} {
+      lappend far_registers [list $x $y $iterm]
+    }
   }
 }
-foreach iterm $late_registers {
-  lassign [$iterm getAvgXY] - pin_x pin_y
-  $iterm disconnect
-  set buffer [odb::dbInst_create $block $sram_buffer_master port_clock_buffer_$index]
-  set net [odb::dbNet_create $block port_clock_$index]
+set reach [ord::microns_to_dbu 15.0]
+set groups {}
+foreach entry [lsort -integer -index 0 $far_registers] {
+  lassign $entry x y iterm
+  set placed 0
+  for {set group 0} {$group < [llength $groups]} {incr group} {
+    lassign [lindex $groups $group] seed_x seed_y members
+    if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach && [llength $members] < 12} {
+      lset groups $group [list $seed_x $seed_y [concat $members [list $iterm]]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend groups [list $x $y [list $iterm]]
+  }
+}
+set far_count 0
+foreach group $groups {
+  lassign $group seed_x seed_y members
+  set xs [lmap member $members { lindex [$member getAvgXY] 1 }]
+  set ys [lmap member $members { lindex [$member getAvgXY] 2 }]
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set buffer [odb::dbInst_create $block $sram_buffer_master register_clock_buffer_$index]
+  set net [odb::dbNet_create $block register_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  foreach member $members {
+    $member disconnect
+    $member connect $net
+    incr far_count
+  }
+  $buffer setLocation $centre_x $centre_y
   $buffer setPlacementStatus PLACED
-  lappend sram_buffers [list $iterm $buffer $pin_x $pin_y 0.65 $register_target register]
+  lappend sram_buffers [list [lindex $members 0] $buffer $centre_x $centre_y 0.0 $register_target register]
   incr index
 }
+utl::info FLW 65 "$far_count registers far from their leaf moved to [llength $groups] buffers of their own"
 
 for {set pass 0} {$pass < 3} {incr pass} {
   set tap_lines {}
@@ -231,7 +291,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$kind eq "sram"} {
       set choice [choose_tap $taps $pin_x $pin_y [expr {$target - $offset}] $tap_reach]
     } else {
-      set choice [choose_register_tap $taps $pin_x $pin_y $target $offset]
+      set choice [choose_register_tap $taps $pin_x $pin_y $target]
     }
     if {$choice eq ""} {
       utl::error FLW 61 "no clk tree buffer arrives early enough for [[$iterm getInst] getName]"
@@ -242,9 +302,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
       $input disconnect
     }
     $input connect [$tap_iterm getNet]
-    if {$kind eq "register"} {
-      $buffer setLocation {*}[[$tap_iterm getInst] getLocation]
-    }
     lappend updated [list $iterm $buffer $pin_x $pin_y $offset $target $kind $tap_iterm $tap_arrival $distance]
   }
   estimate_parasitics -placement
@@ -252,11 +309,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   foreach entry $updated {
     lassign $entry iterm buffer pin_x pin_y offset target kind tap_iterm tap_arrival distance
     set arrival [pin_arrival $iterm]
-    if {$kind eq "sram"} {
-      set offset [expr {$arrival - $tap_arrival}]
-    } else {
-      set offset [expr {max(0.1, ($arrival - $tap_arrival - 25.0) / max(1.0, [ord::dbu_to_microns $distance]))}]
-    }
+    set offset [expr {$arrival - $tap_arrival}]
     lappend sram_buffers [list $iterm $buffer $pin_x $pin_y $offset $target $kind]
     lappend tap_lines [format "%-44s tap %-28s %6.1f ps %5.1f um, clock pin %6.1f ps" [[$iterm getInst] getName] \
       [[$tap_iterm getInst] getName] $tap_arrival [ord::dbu_to_microns $distance] $arrival]

@@ -12,12 +12,17 @@ proc station_box_centre {box} {
 }
 
 # instance by its plain name, as the netlist writes it
-proc station_inst {name} {
+proc station_find {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
   }
+  return $inst
+}
+
+proc station_inst {name} {
+  set inst [station_find $name]
   if {$inst eq "NULL"} {
     utl::error FLW 70 "station register $name is not in the netlist"
   }
@@ -182,7 +187,14 @@ proc place_stations {} {
       station_place "u_port$port.u_descrambler.history_q\[$bit\]_reg" $history_x \
         [station_port_y "c${port}_blk1\[[expr {$bit + 6}]\]"]
     }
+    # A descrambled register drives its bit into both compare arrays of the
+    # port, the start of the classifier's one-cycle path. From SDFHx1 that
+    # net had 262 ps of slew at placement and left 6 ps of slack, so the
+    # descrambled registers use SDFHx3.
+    set descrambled_flop [[ord::get_db] findMaster SDFHx3_ASAP7_75t_L]
     for {set bit 0} {$bit < 128} {incr bit} {
+      [station_inst "u_port$port.u_descrambler.descrambled_blk[expr {$bit / 64}]_q\[[expr {$bit % 64}]\]_reg"] \
+        swapMaster $descrambled_flop
       if {$bit < 39} {
         set tap [expr {$bit + 70}]
       } elseif {$bit < 58} {
@@ -235,12 +247,12 @@ proc place_stations {} {
         } else {
           set slot_y [expr {$row_bottom + ($slot + 0.5) * $slot_pitch}]
         }
-        set side [expr {$slot % 2}]
+        set pair [expr {$slot % 2}]
         if {$bit < 33} {
           set entry [station_inst [entry_station $port [expr {33 * $column + $bit}]]]
           $entry swapMaster $strong_flop
           station_place [entry_station $port [expr {33 * $column + $bit}]] \
-            [expr {$mouth - ($side + 0.5) * [station_um [$strong_flop getWidth]]}] $slot_y
+            [expr {$mouth - ($pair + 0.5) * [station_um [$strong_flop getWidth]]}] $slot_y
           station_place "u_port$port.g_column\[$column\].u_write.write_data_q\[$bit\]_reg" \
             [expr {$sram_x - $halo_x - 0.5 - $flop / 2.0}] [station_sram_pin_y $port $column "wd_in\[$bit\]"]
         } else {
@@ -248,7 +260,7 @@ proc place_stations {} {
             [expr {$sram_x - $halo_x - 0.5 - $flop / 2.0}] [station_sram_pin_y $port $column "wd_in\[$bit\]"]
         }
         station_place "u_port$port.u_read.station1_data_q\[[expr {34 * $column + $bit}]\]_reg" \
-          [expr {$east + ($side + 0.5) * $flop}] $slot_y
+          [expr {$east + ($pair + 0.5) * $flop}] $slot_y
       }
     }
 
@@ -300,9 +312,48 @@ proc place_stations {} {
       lassign [station_box_centre [$station getBBox]] x1
       station_place u_port$port.level_repeater_$bit [expr {($x0 + $x1) / 2.0}] $level_y
     }
+    # The classifier's output registers stand in the west region beside the
+    # fill engine's mode registers, four columns of 35 rows above the level
+    # station's row, so that the table broadcast ends in the west region.
+    # Left to the placer they went up to 50 um into the band's centre
+    # channel.
+    set class_registers [list u_port$port.u_classifier.classified_valid_q_reg]
+    foreach lane {0 1} {
+      for {set bit 0} {$bit < 3} {incr bit} {
+        lappend class_registers "u_port$port.u_classifier.class${lane}_q\[$bit\]_reg"
+      }
+      for {set bit 0} {$bit < 66} {incr bit} {
+        lappend class_registers "u_port$port.u_classifier.classified_blk${lane}_q\[$bit\]_reg"
+      }
+    }
+    set index 0
+    foreach name $class_registers {
+      station_place $name [expr {$band_start - 20.0 + ($index % 4) * 1.6}] \
+        [expr {$middle + $side * (3.0 + 0.27 * ($index / 4))}]
+      incr index
+    }
+
     set fill_x [expr {$band_start - $halo_x - 2.0 - 11.5 * $flop}]
     station_place "u_port$port.u_fill.delete_mode_q_reg" $fill_x $level_y
     station_place "u_port$port.u_fill.insert_mode_q_reg" [expr {$fill_x - $flop}] $level_y
+  }
+
+  # Counters under the north pins, each a column in bit order, so that the
+  # counter read-back to the core read register and the AXI read data stays
+  # in the west region. Synthesis drops the constant low bit of the block
+  # counters, which two blocks a cycle always move by two.
+  set core_top [station_um [$core yMax]]
+  set index 0
+  foreach unit {u_counters0 u_counters1} {
+    for {set counter 0} {$counter < 9} {incr counter} {
+      set x [expr {$core_left + 11.0 + 3.6 * $index}]
+      for {set bit 0} {$bit < 32} {incr bit} {
+        set name "$unit.g_counter\[$counter\].count_q\[$bit\]_reg"
+        if {[station_find $name] eq "NULL"} continue
+        station_place $name $x [expr {$core_top - 3.0 - 0.27 * ($bit + 0.5)}]
+      }
+      incr index
+    }
   }
   return [llength $stations_placed]
 }
