@@ -141,8 +141,9 @@ foreach segment $segments {
     if {$upper < [dict get $bit upper_um] - 1.0} {
       lappend short [format "%s %.1f um on M5 to M7, %.1f planned" [dict get $bit to] $upper [dict get $bit upper_um]]
     }
+    # Hold repair names its cells hold*, and now and then uses a buffer.
     foreach repeater $repeaters {
-      if {[bus_is_hold_cell $repeater]} {
+      if {[bus_is_hold_cell $repeater] || [string match hold* [$repeater getName]]} {
         dict set hold_cells $repeater 1
       } else {
         dict set buffers $repeater 1
@@ -189,7 +190,7 @@ foreach segment $segments {
       "[dict size $buffers] buffers and inverters, $planned_buffers planned and at most $most"
   }
   report [expr {[dict size $hold_cells] <= [dict get $segment hold_cells]}] "$name hold cells" \
-    "[dict size $hold_cells] delay cells, at most [dict get $segment hold_cells]"
+    "[dict size $hold_cells] cells of hold repair, at most [dict get $segment hold_cells]"
 
   set used [lsort -dictionary [dict keys $layers]]
   set extra [lmap layer $used { expr {$layer in {M1 M2 M3 M4 M5 M6 M7} ? [continue] : $layer} }]
