@@ -218,8 +218,14 @@ marked open.
        1,824), most rows allow every signal layer, and the mapper request
        pins have no row.
      - serious
-     - Open: station arrays placed by script before global placement, each
-       segment's lengths planned from the fixed positions of its ends, exact
-       repeater counts, and a check that holds the mean and the longest bit
-       within 10%.
-     - bus plan check on the next full run
+     - Station arrays placed by script before global placement at positions
+       derived from the pins, SRAMs and rows; each bit's length planned from
+       the positions of its ends with a detour allowance measured on release
+       1.0; exact buffer counts on the kept segments, hold cells bounded; the
+       check holds the mean and the longest bit within 10%, and every figure
+       that misses stands in ``doc/bus_plan_misses.csv`` with its reason. The
+       misses that remain are listed there and in the README.
+     - bus plan check on the final database of run release-1.1 (record
+       *Bus plan from placed stations*); planted faults
+       ``bus_plan_station_moved``, ``bus_plan_repeater`` and
+       ``bus_plan_length_short``

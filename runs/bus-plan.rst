@@ -84,3 +84,29 @@ gets a clock buffer of its own from the tap that brings it nearest the mean
 (-15.4 to +11.6 ps in a trial of the clock tree stage on this placement).
 
 Run bus-plan-1 was not taken to sign-off.
+
+Run bus-plan-2
+--------------
+
+Commit f809e21, from a clean clone on 8 threads, stopped after the route
+stage when the counters were found in the band (below). Read station 1 and
+the entry station stood at one height a column and bit across the SRAM row,
+and the entry station used SDFHx4. Placement read +61.7 ps and no slew or
+capacitance violation, the clock tree stage put the port registers from -6.4
+to +12.5 ps of the mean at SS, and global route found no overflow with
+544,681 um of wire. Detailed routing ended with no violation.
+
+The spread bits did not cure the detours. On the routed database the read
+bus of port 0 came to 90.33 um a bit against 81.85 planned (+10.4%) and
+its longest bit to 234.13 um against 150.76 (+55.3%); the entry bus of port
+0 to 90.13 against 70.74 (+27.4%). The worst entry bit ran 227.7 um on its
+first net between x 74.0 and 188.2 and y 53.0 and 89.1, down into the
+band's centre channel and back. M6 over the SRAMs is not full: at x = 181
+um, over column 6 of port 0, 230 M6 wires cross the row, at most 15 in any
+2 um of its 31 tracks. The cause was not found. Two other
+faults showed: hold repair had put one BUFx2 on a kept entry bit, which the
+check took for a repeater (hold repair's cells are now counted by their
+names), and the placement picture showed the counters in the band's centre
+channel, whose read-back would cross into the west region. The counters and
+then the classifier's output registers are now placed by script in the
+west region (commit 2d7731b).
