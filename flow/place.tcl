@@ -59,9 +59,14 @@ odb::dbInst_destroy [$block findInst scan_tie_low]
 odb::dbNet_destroy $scan_tie_net
 
 # A kept net is not repaired, so each of its loads off the plan's chains
-# that lies more than 25 um from the driver, such as a scan link or the
-# buffer controller's own use of a station register, is moved behind a
-# buffer beside the driver.
+# that lies more than 25 um from the driver and from the net's chain loads,
+# such as a scan link or the buffer controller's own use of a station
+# register, is moved behind a buffer beside the driver. A load near a chain
+# load, such as a column's parity gate beside its write register, shares
+# the chain's wire and stays on the net: behind a buffer at the driver it
+# would have a wire of its own across the band, which doubled the entry
+# bus's M6 demand over the first SRAMs (3,731 overflowed GCell edges before
+# the router's congestion passes, all in x 80 to 125 um).
 lassign [bus_kept_chains] kept_nets chain_loads
 set side_buffers 0
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -73,13 +78,19 @@ foreach net [dict keys $kept_nets] {
     }
   }
   if {$driver eq ""} continue
-  lassign [bus_end_centre $driver] x0 y0
+  set near [list [bus_end_centre $driver]]
+  foreach load [concat [$net getITerms] [$net getBTerms]] {
+    if {[dict exists $chain_loads $load]} {
+      lappend near [bus_end_centre $load]
+    }
+  }
   set far {}
   foreach load [concat [$net getITerms] [$net getBTerms]] {
     if {$load eq $driver || [dict exists $chain_loads $load]} continue
     if {![bus_is_port $load] && ([$load getSigType] ne "SIGNAL" || [$load getIoType] ne "INPUT")} continue
     lassign [bus_end_centre $load] x1 y1
-    if {abs($x1 - $x0) + abs($y1 - $y0) > [ord::microns_to_dbu 25.0]} {
+    set distance [lmap point $near { expr {abs($x1 - [lindex $point 0]) + abs($y1 - [lindex $point 1])} }]
+    if {[tcl::mathfunc::min {*}$distance] > [ord::microns_to_dbu 25.0]} {
       lappend far $load
     }
   }

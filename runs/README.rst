@@ -101,3 +101,25 @@ that gives the figure was not reached.
      - 0 router; DRC 0 on 51 windows; 180 of 253 over ten seeds
      - 38,559 placed cells, 55.8%
      - `release-1.0 <release-1.0.rst>`_
+   * - bus-plan-1
+     - 01dca80
+     - stations placed by script; routed and ECO stage, not taken to
+       sign-off: read and entry buses 28% to 35% over plan
+     - +70 (placement)
+     - \-
+     - \-
+     - 0
+     - \-
+     - global route 547,914 um of wire
+     - `bus-plan <bus-plan.rst>`_
+   * - bus-plan-2
+     - f809e21
+     - read and entry bits spread over the SRAM row; detailed route, then
+       stopped: read bus of port 0 +10.4% mean, +55% longest
+     - +61.7 (placement)
+     - \-
+     - \-
+     - 0
+     - 0 router
+     - global route 544,681 um of wire
+     - `bus-plan <bus-plan.rst>`_
