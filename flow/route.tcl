@@ -12,13 +12,18 @@ close [open $report_file w]
 # global route
 # Signals stay on M1 to M7; M8 and M9 carry only the grid. M2 and M3 lose
 # most capacity to pin access and the rails' vias, so they take the largest
-# adjustments.
+# adjustments. M5 to M7 have no pin access and keep their whole capacity:
+# over the SRAMs M6 is the only horizontal layer, and with 15% taken off it
+# the entry and read bits were sent round through the centre channel (bits
+# up to 38 um over their pins' box in global routing, the longest routed bit
+# up to 46% over plan); with none taken off, global routing converged in 2
+# congestion passes and no bit came more than 14 um over its box.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
+set_global_routing_layer_adjustment M5-M7 0.0
 global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 
 # timing on the global routes, repaired at both corners

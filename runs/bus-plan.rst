@@ -110,3 +110,47 @@ names), and the placement picture showed the counters in the band's centre
 channel, whose read-back would cross into the west region. The counters and
 then the classifier's output registers are now placed by script in the
 west region (commit 2d7731b).
+
+Run bus-plan-3
+--------------
+
+Commit 1539121 (the counters and the classifier's output registers placed
+by script, the far clock sinks on buffers of their own), from a clean clone
+on 8 threads with ``make signoff THREADS=8 SIGNOFF_ARGS="--release
+--record"``. Placement read +73.9 ps with 594 side buffers; the clock tree
+stage +31.4 ps setup and +15.0 / +10.0 ps hold at SS / FF after repair. The
+route stage stopped after 39 minutes, when global routing had spent its 100
+congestion passes::
+
+  Total          2682657        897973           33.47%             6 /  0 / 1257
+  [INFO GRT-0018] Total wirelength: 619420 um
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+Global routing of the same clock tree database without congestion passes
+(``global_route -congestion_iterations 0 -allow_congestion``) gave 3,731
+overflowed GCell edges, all horizontal and all between x = 80 and 125 um:
+over SRAMs 0 and 1 of each port, where M6 is the only horizontal layer, and
+at the band's mouth. The nets in those GCells were the entry bits, the read
+bits of the first columns and the side nets of the entry bits
+(``bus_side_net_*``): each entry bit's load on its column's parity gate,
+beside the column's write register, had been moved behind a buffer at the
+entry station, so that every entry bit crossed the band twice. Over SRAM 0
+that is 238 entry bits, 238 side nets and 34 read bits on M6, against about
+7 tracks a 0.57 um GCell.
+
+A side load near a chain load now stays on the net (commit cf7ea62). On the
+placement and clock tree of that commit, built on 4 threads in a separate
+work tree, side buffers fell from 594 to 81, placed HPWL from 390,658 to
+359,959 um, placement slack stayed +73.9 ps, and global routing without
+congestion passes overflowed 183 GCell edges, at the band's mouth; with
+them it converged in 11 passes (1 min 22 s) with no overflow.
+
+On that global route the entry and read bits' guides still reached into
+the centre channel between the two SRAM rows: the bounding box of a bit's
+guides, summed over its nets, came to 8% to 10% over its pins' bounding box
+on the entry bus and 6% to 8% on the read bus, up to 38 um more on single
+bits (port 0 read bits at y = 94 um with guides down to y = 54 um). A trial
+that cut the centre channel's capacity (region adjustments 0.8, 0.5, 0.7
+and 0.5 on M2, M3, M4 and M6 over x 95 to 200 um, y 44 to 59 um) had not
+converged after 33 congestion passes (13 minutes) and was stopped; the
+channel carries the buffer controller's and the fill engine's own wiring.

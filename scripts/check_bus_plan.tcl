@@ -111,6 +111,21 @@ foreach bit $bits {
   dict lappend chains $key [list $bit $chain]
 }
 
+# A figure listed in the misses table prints MISS while it misses, and fails
+# once it meets the plan, so that the list holds only real misses.
+proc judge {passed key figure item text} {
+  global listed
+  if {[dict exists $listed $key,$figure]} {
+    if {$passed} {
+      report 0 $item "$text, within the plan but listed as a miss"
+    } else {
+      puts "MISS $item: $text, listed: [dict get $listed $key,$figure]"
+    }
+  } else {
+    report $passed $item $text
+  }
+}
+
 proc within {measured planned} {
   return [expr {$planned > 0 && abs($measured - $planned) <= 0.1 * $planned}]
 }
@@ -166,16 +181,7 @@ foreach segment $segments {
   foreach {figure value planned} [list mean $mean [dict get $segment length_mean_um] \
       longest $longest [dict get $segment length_longest_um]] {
     set text [format "%.2f um routed, %.2f planned (%+.1f%%)" $value $planned [expr {100.0 * ($value / $planned - 1.0)}]]
-    set miss "$key,$figure"
-    if {[dict exists $listed $miss]} {
-      if {[within $value $planned]} {
-        report 0 "$name $figure length" "$text, within 10% but listed as a miss"
-      } else {
-        puts "MISS $name $figure length: $text, listed: [dict get $listed $miss]"
-      }
-    } else {
-      report [within $value $planned] "$name $figure length" $text
-    }
+    judge [within $value $planned] $key $figure "$name $figure length" $text
   }
 
   # Buffers and inverters are exact on the kept segments; on the others
@@ -189,16 +195,15 @@ foreach segment $segments {
     report [expr {[dict size $buffers] <= $most}] "$name repeaters" \
       "[dict size $buffers] buffers and inverters, $planned_buffers planned and at most $most"
   }
-  report [expr {[dict size $hold_cells] <= [dict get $segment hold_cells]}] "$name hold cells" \
+  judge [expr {[dict size $hold_cells] <= [dict get $segment hold_cells]}] $key "hold cells" "$name hold cells" \
     "[dict size $hold_cells] cells of hold repair, at most [dict get $segment hold_cells]"
 
   set used [lsort -dictionary [dict keys $layers]]
   set extra [lmap layer $used { expr {$layer in {M1 M2 M3 M4 M5 M6 M7} ? [continue] : $layer} }]
+  report [expr {[llength $extra] == 0}] "$name layers" "wires on [join $used { }]"
   if {[dict get $segment keep] == 1 && [dict get $segment upper_um] > 0} {
-    report [expr {[llength $extra] == 0 && [llength $short] == 0}] "$name layers" \
-      "wires on [join $used { }], [expr {[llength $lengths] - [llength $short]}] of [llength $lengths] bits on M5 to M7 over the SRAMs[expr {[llength $short] ? ", [lrange $short 0 1]" : ""}]"
-  } else {
-    report [expr {[llength $extra] == 0}] "$name layers" "wires on [join $used { }]"
+    judge [expr {[llength $short] == 0}] $key "over the SRAMs" "$name over the SRAMs" \
+      "[expr {[llength $lengths] - [llength $short]}] of [llength $lengths] bits on M5 to M7 over the SRAMs[expr {[llength $short] ? ", [lrange $short 0 1]" : ""}]"
   }
 
   lappend measured [list $segment [dict create length_mean_um [format %.2f $mean] length_longest_um [format %.2f $longest] \

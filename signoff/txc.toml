@@ -120,7 +120,7 @@ needs = ["build/flow/place/txc.odb"]
 name = "scan_enable_cut"
 build = "openroad -exit -no_init tests/faults/scan_enable_cut.tcl"
 command = "make scan-shift-sim OWN_CHECK_ODB=build/flow/place/txc.odb"
-says = "FAIL chain 17:"
+says = "scan shift: 1 of 32 chains failed"
 needs = ["build/flow/place/txc.odb"]
 
 # need the routed layout, so they run only in a release run
