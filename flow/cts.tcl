@@ -233,36 +233,43 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set iterm [$inst findITerm CLK]
   set net [$iterm getNet]
-  if {$net eq "NULL" || ![string match clknet_* [$net getName]] || [ungated_port $net] ne "clk"} continue
+  if {$net eq "NULL" || ![string match clknet_* [$net getName]]} continue
+  set port [ungated_port $net]
+  if {$port ni {clk axi_clk}} continue
   foreach driver [$net getITerms] {
     if {[$driver getIoType] ne "OUTPUT"} continue
     lassign [$driver getAvgXY] - driver_x driver_y
     lassign [$iterm getAvgXY] - x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 40.0]} {
-      lappend far_registers [list $x $y $iterm]
+      lappend far_registers [list $x $y $iterm $port]
     }
   }
 }
 set reach [ord::microns_to_dbu 15.0]
 set groups {}
 foreach entry [lsort -integer -index 0 $far_registers] {
-  lassign $entry x y iterm
+  lassign $entry x y iterm port
   set placed 0
   for {set group 0} {$group < [llength $groups]} {incr group} {
-    lassign [lindex $groups $group] seed_x seed_y members
-    if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach && [llength $members] < 12} {
-      lset groups $group [list $seed_x $seed_y [concat $members [list $iterm]]]
+    lassign [lindex $groups $group] seed_x seed_y members group_port
+    if {$group_port eq $port && abs($x - $seed_x) + abs($y - $seed_y) <= $reach && [llength $members] < 12} {
+      lset groups $group [list $seed_x $seed_y [concat $members [list $iterm]] $port]
       set placed 1
       break
     }
   }
   if {!$placed} {
-    lappend groups [list $x $y [list $iterm]]
+    lappend groups [list $x $y [list $iterm] $port]
   }
 }
+# An axi_clk group has no port register to balance (its ports are budgeted
+# at 100 ps) and no tap list: its buffer hangs on the first member's own
+# leaf net. In run bus-plan-4, two axi_clk registers of the
+# injection handshake stood in the band's centre channel, 76 and 82 um from
+# their leaf, and read 75 ps of clock slew at TT against 60 ps.
 set far_count 0
 foreach group $groups {
-  lassign $group seed_x seed_y members
+  lassign $group seed_x seed_y members port
   set xs [lmap member $members { lindex [$member getAvgXY] 1 }]
   set ys [lmap member $members { lindex [$member getAvgXY] 2 }]
   set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
@@ -271,6 +278,7 @@ foreach group $groups {
   set net [odb::dbNet_create $block register_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
+  set leaf [[lindex $members 0] getNet]
   foreach member $members {
     $member disconnect
     $member connect $net
@@ -278,7 +286,11 @@ foreach group $groups {
   }
   $buffer setLocation $centre_x $centre_y
   $buffer setPlacementStatus PLACED
-  lappend sram_buffers [list [lindex $members 0] $buffer $centre_x $centre_y 0.0 $register_target register]
+  if {$port eq "axi_clk"} {
+    [$buffer findITerm A] connect $leaf
+  } else {
+    lappend sram_buffers [list [lindex $members 0] $buffer $centre_x $centre_y 0.0 $register_target register]
+  }
   incr index
 }
 utl::info FLW 65 "$far_count registers far from their leaf moved to [llength $groups] buffers of their own"
