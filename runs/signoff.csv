@@ -2,15 +2,15 @@ name,figure,value
 txc,bench_port_gbps,128.5
 txc,bench_read_latency_cycles,5
 txc,bench_write_latency_cycles,9
-txc,cell_area_um2,6405.13
+txc,cell_area_um2,6348.99
 txc,core_area_um2,22574.5
 txc,die_area_um2,23280.9
 txc,excepted_endpoints,0
 txc,exceptions,2
-txc,hold_slack_ns,0.005143
+txc,hold_slack_ns,0.006839
 txc,period_ns,1
-txc,power_mw,68.5299
-txc,setup_slack_ns,0.019223
+txc,power_mw,68.8907
+txc,setup_slack_ns,0.006305
 txc,synth_cells,34027
 txc,timed_endpoints,33220
-txc,wire_length_um,412408
+txc,wire_length_um,424332
