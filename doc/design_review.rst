@@ -225,7 +225,7 @@ marked open.
        check holds the mean and the longest bit within 10%, and every figure
        that misses stands in ``doc/bus_plan_misses.csv`` with its reason. The
        misses that remain are listed there and in the README.
-     - bus plan check on the final database of run release-1.1 (record
-       *Bus plan from placed stations*); planted faults
+     - bus plan check on the final database of run release-1.1 (records
+       *Bus plan from placed stations* and *Release 1.1*); planted faults
        ``bus_plan_station_moved``, ``bus_plan_repeater`` and
        ``bus_plan_length_short``

@@ -9,8 +9,10 @@ edge. Port and register behaviour is given in *Bastidon-TXC interface*, and the
 design behind it in *Bastidon-TXC specification*.
 
 Figures that a new run of the block can change are kept in the tables below,
-each named with the run that gave it. At present that is run closure-1
-(record *Closure on the frozen outline*). SS is 0.63 V and 100 C, TT 0.7 V
+each named with the run that gave it. The margins to add to the models are
+those of release 1.1 (run release-1.1, record *Release 1.1*); the other
+tables are still those of run closure-1 (record *Closure on the frozen
+outline*), release 1.0's layout, and were not measured again. SS is 0.63 V and 100 C, TT 0.7 V
 and 25 C, FF 0.77 V and 0 C.
 
 Outline and placement
@@ -269,26 +271,28 @@ the chip must make up for each.
   no arc and no capacitance, not as supply pins. The chip netlist must
   connect them to its supply nets and never to a signal.
 
-Margins of run closure-1, in ps, from the read-back of ``make handoff``. Each
-figure is the block timed with the derates less the model, the worst of its
-group. For inputs it is the larger of setup and hold.
+Margins of run release-1.1, in ps, from the read-back of ``make handoff``.
+Each figure is the block timed with the derates less the model, the worst of
+its group. For inputs it is the larger of setup and hold. The read-back puts
+the mapper's requests and outputs in one group, so the request row is the
+group's input figure.
 
 =====================================================  ======  ======
 margin to add to the models                            SS      FF
 =====================================================  ======  ======
-setup and hold, client inputs ``c0_ c1_``              22.3    13.0
-setup and hold, mapper requests ``m0_req m1_req``      18.6    11.6
-setup and hold, AXI inputs ``s_axi_``                  27.7    15.4
-setup and hold, ``rst_n`` and ``axi_rst_n``            21.8    12.2
-setup and hold, ``scan_in``                            23.9    14.4
-later clock to output, mapper outputs                  19.4    11.5
-later clock to output, AXI outputs                     22.2    12.3
-later clock to output, ``scan_out``                    26.4    15.5
-earlier output change, mapper outputs                  37.2    20.8
-earlier output change, AXI outputs                     46.1    24.9
-earlier output change, ``scan_out``                    44.3    27.4
-clock tree path, min, earlier                          13.1    7.5
-clock tree path, max, later                            15.8    9.5
+setup and hold, client inputs ``c0_ c1_``              23.9    13.7
+setup and hold, mapper requests ``m0_req m1_req``      22.2    13.1
+setup and hold, AXI inputs ``s_axi_``                  29.3    16.8
+setup and hold, ``rst_n`` and ``axi_rst_n``            21.6    12.4
+setup and hold, ``scan_in``                            26.2    15.4
+later clock to output, mapper outputs                  18.3    11.3
+later clock to output, AXI outputs                     22.0    12.8
+later clock to output, ``scan_out``                    27.2    15.4
+earlier output change, mapper outputs                  35.5    20.2
+earlier output change, AXI outputs                     47.7    26.9
+earlier output change, ``scan_out``                    43.4    23.6
+clock tree path, min, earlier                          12.5    7.0
+clock tree path, max, later                            17.7    9.9
 =====================================================  ======  ======
 
 Static IR drop

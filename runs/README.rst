@@ -123,3 +123,59 @@ that gives the figure was not reached.
      - 0 router
      - global route 544,681 um of wire
      - `bus-plan <bus-plan.rst>`_
+   * - bus-plan-3
+     - 1539121
+     - counters and classifier registers placed by script; global routing
+       failed (GRT-0116, 1,257 overflows after 100 passes)
+     - +73.9 (placement)
+     - \-
+     - +15.0 SS, +10.0 FF (clock tree stage)
+     - 1,257
+     - not reached
+     - 594 side buffers
+     - `bus-plan <bus-plan.rst>`_
+   * - bus-plan-4
+     - cf7ea62
+     - side loads near a chain load kept on the net; GDS and sign-off (not
+       a release run): FAIL on clocks, electrical, faults, record
+     - +28.1
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0 router; DRC 0 on 51 of 253 windows
+     - 81 side buffers; 436,080 um of wire
+     - `bus-plan <bus-plan.rst>`_
+   * - bus-plan-5
+     - ba22123
+     - whole M5-M7 capacity in global routing; GDS and sign-off (not a
+       release run): FAIL on record only; entry and read buses within plan
+     - +32.9
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0 router; DRC 0 on 51 of 253 windows
+     - 424,390 um of wire
+     - `bus-plan <bus-plan.rst>`_
+   * - bus-plan-6
+     - 0622df3
+     - far axi_clk registers buffered; GDS and sign-off with ``--record``:
+       SIGNOFF PASS; bus plan check 21 misses, listed in f19d0ad
+     - +6.3
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0 router; DRC 0 on 51 of 253 windows
+     - 424,332 um of wire
+     - `bus-plan <bus-plan.rst>`_
+   * - release-1.1
+     - f19d0ad
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean clone
+       and ``make handoff``: SIGNOFF PASS, own checks pass with 21 listed
+       bus plan misses, read-back pass
+     - +6.3
+     - 0
+     - +19.3 SS, +6.8 FF
+     - 0
+     - 0 router; DRC 0 on 51 windows; 176 of 253 over seeds 1 to 12
+     - 37,597 placed cells, 54.7%
+     - `release-1.1 <release-1.1.rst>`_

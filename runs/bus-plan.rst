@@ -154,3 +154,142 @@ that cut the centre channel's capacity (region adjustments 0.8, 0.5, 0.7
 and 0.5 on M2, M3, M4 and M6 over x 95 to 200 um, y 44 to 59 um) had not
 converged after 33 congestion passes (13 minutes) and was stopped; the
 channel carries the buffer controller's and the fill engine's own wiring.
+
+Run bus-plan-4
+--------------
+
+Commit cf7ea62 (side loads near a chain load left on the net), from a clean
+clone on 8 threads. Placement read +73.9 ps with 81 side buffers. Global
+routing converged in 11 congestion passes with 519,252 um of wire; at the
+global routes setup read -1.5 ps at SS before repair and +5.6 ps after it.
+Detailed routing took 17.7 minutes for the whole route stage and ended with
+no violation. The bus plan check on the routed database:
+
+==========================================  ==========  ==========  ==========  ==========
+segment                                     mean plan   mean        longest     longest
+                                                        routed      plan        routed
+==========================================  ==========  ==========  ==========  ==========
+entry, port 0                               70.74       77.25       139.85      203.45
+entry, port 1                               70.73       77.52       139.85      178.13
+read, port 0, SRAM to read station 1        81.85       85.85       150.76      199.21
+read, port 1, SRAM to read station 1        81.84       82.77       150.74      203.00
+==========================================  ==========  ==========  ==========  ==========
+
+The means held within 10% (+9.2%, +9.6%, +4.9%, +1.1%), but 74 entry bits of
+port 0, 77 of port 1 and 53 and 31 read bits ran more than 10% over their
+plan, and 17 to 31 bits a segment left M5 to M7 over the SRAMs. The
+longest read bit of port 0 (column 0, bit 18) ran 197.7 um from the column's
+select gate (an AND2x2 west of SRAM 0) to read station 1, and its 329 ps of
+slew at SS was the one pin over the 320 ps limit in sign-off's electrical
+check; the ECO cannot mend it, since the read bus stays don't-touch. On the
+guides of the global route the detoured bits went down into the centre
+channel between the SRAM rows: the router had 15% of M5 to M7 taken off, and
+over the SRAMs M6 is the only horizontal layer. In a global route of the
+same clock tree database with that adjustment at 5% the guides' excess over
+the pins' box fell from 8-10% to 5-6% (bits more than 10 um over: 73, 77,
+47, 26 fell to 24, 21, 12, 6), and at 0% to 3-4% (0, 3, 2, 2), with 6 and
+2 congestion passes. The route stage now sets 0% on M5 to M7 (commit
+ba22123).
+
+Sign-off on the final database (not a release run; 6 threads) failed
+``clocks``, ``electrical``, ``faults`` and ``record``::
+
+  fail slew/func/TT: 75.156 ps (at most 60), u_regs.inject_request_q[0]_reg/CLK; 2 of 7608 pins over
+  fail slew/func/SS: 1 pins over; worst u_port0.u_read.station1_data_q[18]_reg/D 0.3292 ns (at most 0.32)
+  fail scan_enable_cut: the command exited with 2 and did not print 'FAIL chain 17:'
+
+The two injection handshake registers of axi_clk stood in the centre
+channel, 76 and 82 um from their leaf buffer; the clock tree stage now gives
+far axi_clk registers a buffer of their own too (commit 0622df3). The
+planted scan fault's flop had moved from chain 17 to chain 12 with the
+stations, and the fault now expects one failing chain by count. ``record``
+compares with release 1.0's figures.
+
+Run bus-plan-5
+--------------
+
+Commit ba22123 (0% adjustment on M5 to M7), from a clean clone on 8
+threads. Placement and the clock tree stage equal run bus-plan-4's. Global
+routing converged in 2 congestion passes with 502,628 um of wire; setup at
+the global routes read +16.9 ps at SS before repair (run bus-plan-4: -1.5 ps).
+Detailed routing ended with no violation (route stage 16.4 minutes). The ECO
+stage found no slew or capacitance violation and ended at +32.9 ps setup at
+SS, +8.4 / +6.0 ps hold at SS / FF.
+
+On the final database the entry and read buses held both figures:
+
+==========================================  ==========  ==========  ==========  ==========
+segment                                     mean plan   mean        longest     longest
+                                                        routed      plan        routed
+==========================================  ==========  ==========  ==========  ==========
+entry, port 0                               70.74       66.81       139.85      129.74
+entry, port 1                               70.73       67.40       139.85      139.73
+read, port 0, SRAM to read station 1        81.85       79.16       150.76      157.17
+read, port 1, SRAM to read station 1        81.84       79.77       150.74      157.90
+==========================================  ==========  ==========  ==========  ==========
+
+The bus plan check still failed 21 items, none of them stations, chains,
+buffers or layers outside M1 to M7: the short segments at the pins, the
+longest descrambler bit of port 0, the request and level segments that run
+through the buffer controller's and the fill engine's logic, and 1 to 3
+entry bits and 25 to 29 read bits a port that leave M5 to M7 over part of
+the SRAM row. Sign-off on the final database (not a release run; 6 threads)
+passed every check but ``record``, which compares with release 1.0's wire
+length (424,390 um against 412,408 um, allowed 8,250). The final run of
+release 1.1 follows in record *Release 1.1*.
+
+Run bus-plan-6
+--------------
+
+Commit 0622df3 (far axi_clk registers on a clock buffer of their own). The
+clone took the synthesis to placement stages of run bus-plan-5's clean
+clone, whose inputs are the same by content, and rebuilt from the clock
+tree stage on 8 threads; then ``make signoff THREADS=8
+SIGNOFF_ARGS=--record``, which wrote ``runs/signoff.csv``.
+
+=============  ========  ==================================================
+stage          minutes   result
+=============  ========  ==================================================
+cts            2.8       13 far registers on 7 buffers of their own; setup
+                         +31.4 ps at SS, hold +15.7 / +10.0 ps at SS / FF
+route          15.7      2 congestion passes, 502,600 um in global routing;
+                         0 violations after detailed routing
+eco            9.9       no slew or capacitance violation; setup +6.3 ps
+                         at SS, hold +6.5 / +6.1 ps, extracted
+final, views   2.5       GDS, layout picture, Liberty at SS and FF
+=============  ========  ==================================================
+
+Sign-off (not a release run)::
+
+  SIGNOFF PASS txc: 30 passed; not applicable: frozen, antenna, levels, record
+
+with setup +6.3 ps at SS (a counter's carry chain, ``u_counters1``, from an
+increment register to ``count_q[31]``; run bus-plan-5: +32.9 ps on the same
+placement), hold +6.8 ps, 424,332 um of wire and 68.9 mW at TT. The own
+checks passed but the bus plan check, which failed the same 21 items as in
+run bus-plan-5 with slightly different figures. Those 21 items are the
+listed misses of ``doc/bus_plan_misses.csv`` (commit f19d0ad); with the
+list the check on this database prints them as ``MISS`` and ends ``bus plan
+check: all passed``.
+
+On the final database the chains of the misses read:
+
+* request register to SRAM pins: the enable and address logic of the
+  buffer controller stands in the centre channel at x 127 to 162 um (port
+  0) and 137 um (port 1); a port 1 address bit to column 7 runs from the
+  register at x 224 um west to that logic and back east to the pin at x
+  192 um, 155 um against 46 planned;
+* level station to fill engine: port 1 bit 0 runs through 12 cells of the
+  fill engine's comparison logic at x 72.8 to 79.2 um, east of the level
+  station at 65.7 um, and back to the mode register at 59.3 um: 39.5 um
+  against 6.5 planned;
+* the longest descrambler bit of port 0 (bit 19, 36.37 um against 31.98):
+  its two XOR gates stand at x 3.2 to 4.0 um, west of the input register
+  (4.7 um) and the descrambled register (8.8 um);
+* the read bit of port 0 from column 0, bit 2, whose SRAM pin stands 1 um
+  below the row's top edge, runs on M2 along the rows above the SRAMs from
+  x 84.6 to 140.2 um and rises to M6 only after that: 50.5 um on M5 to M7
+  against 71.4 planned, at a length within its allowance.
+
+The release run of commit f19d0ad, from a clean clone, reproduced run
+bus-plan-6's final database (record *Release 1.1*).
