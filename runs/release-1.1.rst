@@ -218,6 +218,14 @@ which is the specification's limit. The bus-plan-5 column is sign-off's on
 that run's final database (not a release run), and its own layout
 measurement for the SRAM input hold.
 
+Release 1.0 from its commit
+---------------------------
+
+A clean clone of commit 954fa79, release 1.0, ran ``make final THREADS=8``
+on this machine: every stage to GDS in 29.3 minutes, and its ECO stage read
+the same +19.2 ps of setup at SS, extracted, as release 1.0's record. Its
+sign-off was not run again.
+
 Not run
 -------
 
