@@ -15,7 +15,7 @@ signoff THREADS=8 SIGNOFF_ARGS=--release`` built every stage from synthesis
 and ran sign-off's release run and the own checks. ``make handoff THREADS=8
 RUN=release-1.1`` followed. The sign-off figures it compares with were
 written by ``--record`` in run bus-plan-6 (commit 0622df3, the same flow
-inputs), and ``record`` found all 17 figures equal within their margins.
+inputs), and ``record`` passed all 17 of its items.
 
 Stage times of the build, from the clone (minutes):
 
