@@ -6,7 +6,8 @@ requirements, working concrete cases through it and recomputing its budgets.
 Rows R1 to R12 are the faults found then; rows R13 to R17 are faults found by a
 second reading of the plan and the requirements, which the specification now
 settles. Rows R18 to R22 are faults found in the signed-off design of commit
-591b727, closed in run closure-1 or listed as open. Every row names the testbench run (``+test=NAME``) or the flow run
+591b727, closed in run closure-1 or listed as open. Rows R24 to R29 are faults found
+in release 1.1 (commit f19d0ad, run release-1.1). Every row names the testbench run (``+test=NAME``) or the flow run
 that covers it. A row whose cover is a sign-off check that has not yet run is
 marked open.
 
@@ -165,8 +166,9 @@ marked open.
        for repeaters, the read bus held to M5 to M7 over the SRAMs and kept
        from repair, lengths bounded by the regions. The placement stage stops
        on a station outside its region and moves the write registers into
-       their own channel. The router takes no layer range for a net, so a
-       bus moved to lower layers outside the band is not caught.
+       their own channel. OpenROAD has no layer range for a single net, and
+       the routing stage holds none, so a bus moved to lower layers outside
+       the band is not caught.
      - bus plan check, all passed on the final database of run closure-1;
        planted faults ``bus_plan_station_moved`` and ``bus_plan_repeater``
    * - R19
@@ -229,3 +231,69 @@ marked open.
        *Bus plan from placed stations* and *Release 1.1*); planted faults
        ``bus_plan_station_moved``, ``bus_plan_repeater`` and
        ``bus_plan_length_short``
+   * - R24
+     - Two segments run through logic that the plan leaves to the placer
+       and then measure a straight line between their ends. The request
+       register's chain to the SRAM enables and addresses passes the buffer
+       controller's read-address logic, placed in the centre channel at
+       x 125 to 165 um, so bits to the columns east of it run west and back
+       (mean +14.5% on port 0 and +20.3% on port 1). The level station's
+       chain to the fill engine passes about ten cells of comparison logic
+       placed up to 14 um east of the station while the mode registers stand
+       west of it (mean +136% and +140%, longest bit +93% and +126%).
+     - serious
+     - The plan states where the logic of these chains goes and plans each
+       bit's length through it.
+     - open
+   * - R25
+     - 1 entry bit of port 0 and 4 of port 1, and 27 and 28 of the 272 read
+       bits, leave M5 to M7 over part of the SRAM row and run on M2 to M4 in
+       the rows beside it. The README's reason, that the router takes no
+       layer range for one net, does not settle it: OpenROAD on this machine
+       has no per-net layer range, but it sets capacity by layer and region
+       (``set_global_routing_region_adjustment``), routes a chosen set of
+       nets (``set_nets_to_route`` with incremental global routing) and
+       reads and writes global route segments.
+     - serious
+     - Every entry and read bit is held on M5 to M7 over the SRAM row by one
+       of these means in the routing stage.
+     - open
+   * - R26
+     - The longest descrambled bit of port 0 routes 36.37 um against
+       31.98 um planned (+13.7%): its XOR gates stand west of both of its
+       registers, outside the box of its ends that the plan assumes.
+     - moderate
+     - The XOR gates are held inside the box of their ends, or the bit's
+       length is planned through them.
+     - open
+   * - R27
+     - Ten figures of the short segments at the pins, planned at 2.7 to
+       6.9 um, miss by 10% to 79%, because pin access takes a fixed length
+       that the plan's detour allowance, a fraction of the distance, cannot
+       give.
+     - minor
+     - A pin-access term derived from nets that the plan does not hold (the
+       north edge's AXI and scan pins to their registers), never from the
+       nets it is checked on; figures that still miss stay listed.
+     - open
+   * - R28
+     - Setup at SS fell from +32.9 ps (run bus-plan-5) to +6.3 ps after commit
+       0622df3, which changed only the clock tree of far registers. The worst
+       path is a counter's carry chain in ``u_counters1``, ending at
+       ``count_q[31]``, and the cause was not traced. Port skew on ``clk``
+       rose from 16.1 ps (release 1.0) to 38.1 ps, against a bound of 50 ps.
+     - serious
+     - Trace both to their causes from the launch and capture clock arrivals
+       and the repairs, and fix each there.
+     - open
+   * - R29
+     - The hand-off Liberty models give only the late clock-to-output, up to
+       47.7 ps later than the block's earliest at SS on the AXI outputs, so a
+       chip's hold check on those outputs is optimistic by that much. The
+       integration notes still give run closure-1's clock arrivals, power,
+       scan chains and SRAM slack.
+     - serious
+     - Models at SS and FF with early and late arcs, read back against the
+       block's own timing, and the integration figures measured again on
+       the release layout.
+     - open
