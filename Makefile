@@ -36,7 +36,7 @@ YOSYS_MAX_THREADS := $(THREADS)
 
 RTL_FILES := $(shell python3 flow/design_files.py $(DESIGN_JSON) files)
 OPENROAD_COMMON := flow/common.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl
-BUS_PLAN_FILES := doc/bus_plan.csv doc/bus_plan_bits.csv doc/bus_plan_stations.csv
+BUS_PLAN_FILES := doc/bus_plan.csv doc/bus_plan_bits.csv doc/bus_plan_stations.csv doc/bus_plan_logic.csv
 
 .PHONY: all synth floorplan pins macros pdn place cts route eco final views signoff clean-flow FORCE
 all: place

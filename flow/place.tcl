@@ -29,6 +29,20 @@ foreach row $planned {
   }
 }
 utl::info FLW 55 "$placed station registers fixed at the plan's positions"
+set logic [place_chain_logic]
+lassign [bus_read_table doc/bus_plan_logic.csv] header planned
+if {[llength $planned] != $logic} {
+  utl::error FLW 57 "$logic chain logic cells placed, [llength $planned] in the plan: make bus-plan"
+}
+foreach row $planned entry $logic_placed {
+  set inst [lindex $entry 0]
+  lassign [$inst getLocation] x y
+  if {[string map {\\ ""} [$inst getName]] ne [dict get $row instance]
+      || abs([station_um $x] - [dict get $row x_um]) > 0.0005 || abs([station_um $y] - [dict get $row y_um]) > 0.0005} {
+    utl::error FLW 58 "[dict get $row instance] placed away from the plan's position: make bus-plan"
+  }
+}
+utl::info FLW 59 "$logic chain logic cells at the plan's positions"
 
 # Timing-driven global placement keeps the buffers of its own repair, so
 # the kept segments are don't-touch while it runs.
@@ -37,6 +51,9 @@ bus_keep_nets setup
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+foreach entry $logic_placed {
+  [lindex $entry 0] setPlacementStatus PLACED
+}
 
 # The partial blockages over the write channels steer global placement only;
 # the legalizer would take them as hard and find no room for the channel's

@@ -90,8 +90,15 @@ proc station_free {row_y x width} {
 # The free legal site nearest to a target centre, searched over the nearest
 # rows and outward along each; the register is fixed there.
 proc station_place {name x_um y_um} {
-  global station_rows station_site stations_placed
-  set inst [station_inst $name]
+  global stations_placed
+  set inst [site_place [station_inst $name] $x_um $y_um]
+  lappend stations_placed $inst
+  return $inst
+}
+
+proc site_place {inst x_um y_um} {
+  global station_rows station_site
+  set name [$inst getName]
   set master [$inst getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
@@ -135,7 +142,6 @@ proc station_place {name x_um y_um} {
   $inst setLocation $x $row_y
   $inst setPlacementStatus FIRM
   station_mark $inst
-  lappend stations_placed $inst
   return $inst
 }
 
@@ -356,4 +362,142 @@ proc place_stations {} {
     }
   }
   return [llength $stations_placed]
+}
+
+# Combinational cells on a path from the start pins to one end pin, for each
+# end in turn: a dict from instance to the indices of the ends it reaches.
+proc chain_logic {starts ends} {
+  set forward {}
+  set nets [lmap pin $starts { $pin getNet }]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[dict exists $forward $inst] || ![bus_is_combinational $inst]} continue
+      dict set forward $inst 1
+      foreach output [$inst getITerms] {
+        if {[$output getSigType] eq "SIGNAL" && [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set logic {}
+  set index 0
+  foreach end $ends {
+    set seen {}
+    set nets [list [$end getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getIoType] ne "OUTPUT"} continue
+        set inst [$iterm getInst]
+        if {![dict exists $forward $inst] || [dict exists $seen $inst]} continue
+        dict set seen $inst 1
+        dict lappend logic $inst $index
+        foreach input [$inst getITerms] {
+          if {[$input getSigType] eq "SIGNAL" && [$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+            lappend nets [$input getNet]
+          }
+        }
+      }
+    }
+    incr index
+  }
+  return $logic
+}
+
+# A cell on the chains of two bits is placed for the first.
+proc logic_place {inst x_um y_um segment} {
+  global logic_placed logic_seen
+  if {[dict exists $logic_seen $inst]} return
+  dict set logic_seen $inst 1
+  site_place $inst $x_um $y_um
+  lappend logic_placed [list $inst $segment]
+}
+
+# The logic inside three segments is placed by script after the stations,
+# where the plan measures each bit's length through it. Left to the placer,
+# the buffer controller's read-address logic went into the centre channel at
+# x 125 to 165 um, so the request's bits to the columns east of it ran west
+# and back, and the level comparison went up to 14 um east of the level
+# station while the fill engine's mode registers stand west of it. The cells
+# are fixed for global placement only: repair and legalization may then
+# resize them and move them a little.
+proc place_chain_logic {} {
+  global logic_placed logic_seen
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_left [station_um [$core xMin]]
+  set middle [station_um [expr {([$core yMin] + [$core yMax]) / 2}]]
+  set band_start [[odb::dbDoubleProperty_find $block sram_band_start] getValue]
+  set band_end [[odb::dbDoubleProperty_find $block sram_band_end] getValue]
+  lassign $::env(MACRO_HALO) halo_x halo_y
+  set flop [station_um [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]]
+  set logic_placed {}
+  set logic_seen {}
+
+  foreach port {0 1} {
+    set side [expr {$port == 0 ? 1.0 : -1.0}]
+
+    # Descrambler XOR gates between the history and descrambled registers,
+    # on the descrambled register's row, inside the box of each bit's ends.
+    foreach lane {0 1} {
+      for {set bit 0} {$bit < 66} {incr bit} {
+        set register [station_inst "u_port$port.u_descrambler.descrambled_blk${lane}_q\[$bit\]_reg"]
+        set cells [chain_logic [list [bus_end "u_port$port.input_blk${lane}_q\[$bit\]_reg/*"]] \
+          [list [$register findITerm D]]]
+        lassign [station_box_centre [$register getBBox]] - register_y
+        foreach inst [dict keys $cells] {
+          logic_place $inst [expr {$core_left + 6.7}] $register_y "client,$port,input register to descrambler"
+        }
+      }
+    }
+
+    # Request logic: the cells that reach one column stand beside its
+    # enable and address pins, the shared ones (the read strobe and the
+    # address select) east of read station 1 at the height of those pins,
+    # so that the addresses and enables fan out west to the columns.
+    set ends {}
+    set columns {}
+    for {set column 0} {$column < 8} {incr column} {
+      foreach pin {ce_in we_in addr_in[0] addr_in[1] addr_in[2] addr_in[3] addr_in[4] addr_in[5] addr_in[6] addr_in[7]} {
+        lappend ends [[station_sram $port $column] findITerm $pin]
+        lappend columns $column
+      }
+    }
+    set pin_ys [lmap end $ends { lindex [station_box_centre [$end getBBox]] 1 }]
+    set shared_x [expr {$band_end + $halo_x + 0.5 + 2.0 * $flop + 1.5}]
+    set shared_y [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]
+    dict for {inst reached} [chain_logic [list [bus_end "u_port$port.u_buffer.request_q_reg/*"]] $ends] {
+      set reached_columns [lsort -unique [lmap index $reached { lindex $columns $index }]]
+      if {[llength $reached_columns] == 1} {
+        set column [lindex $reached_columns 0]
+        set sram_x [station_um [[[station_sram $port $column] getBBox] xMin]]
+        set ys [lmap index $reached { lindex $pin_ys $index }]
+        logic_place $inst [expr {$sram_x - $halo_x - 1.0}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+          "request,$port,request register to SRAM enables and addresses"
+      } else {
+        logic_place $inst $shared_x $shared_y "request,$port,request register to SRAM enables and addresses"
+      }
+    }
+
+    # Level comparison between the level station and the fill engine's mode
+    # registers, west of the station, two rows toward the centre line.
+    set level_y [expr {$middle + $side * 2.0}]
+    set starts {}
+    for {set bit 0} {$bit < 9} {incr bit} {
+      lappend starts [bus_end "u_port$port.u_level_station.data_q\[$bit\]_reg/*"]
+    }
+    set ends [list [[station_inst "u_port$port.u_fill.delete_mode_q_reg"] findITerm D] \
+      [[station_inst "u_port$port.u_fill.insert_mode_q_reg"] findITerm D]]
+    foreach inst [dict keys [chain_logic $starts $ends]] {
+      logic_place $inst [expr {$band_start - $halo_x - 2.0 - 10.0 * $flop}] [expr {$level_y - $side * 0.54}] \
+        "level,$port,level station to fill engine"
+    }
+  }
+  return [llength $logic_placed]
 }

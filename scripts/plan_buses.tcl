@@ -9,6 +9,11 @@ source flow/bus_chains.tcl
 load_checkpoint $::env(PDN_ODB)
 set block [ord::get_db_block]
 set placed [place_stations]
+set logic [place_chain_logic]
+set through {}
+foreach entry $logic_placed {
+  dict set through [lindex $entry 1] 1
+}
 
 # Routed length over the Manhattan distance of the pin centres, by that
 # distance: two-pin nets on the final database of run release-1.0 routed
@@ -158,6 +163,37 @@ proc crossing {x0 y0 x1 y1} {
   return $length
 }
 
+# A segment whose logic the plan places is planned leg by leg through it:
+# each net of the chain from its driver to the chain's load, with the
+# allowance of that leg's distance. Returns the planned length, the
+# Manhattan sum and the crossing, in dbu.
+proc planned_legs {chain} {
+  set length 0.0
+  set manhattan 0
+  set upper 0
+  set dbu [bus_dbu]
+  foreach net [lindex $chain 2] load [lindex $chain 4] {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $bterm
+      }
+    }
+    lassign [bus_end_centre $driver] x0 y0
+    lassign [bus_end_centre $load] x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    incr manhattan $leg
+    incr upper [crossing $x0 $y0 $x1 $y1]
+    set length [expr {$length + $leg * (1.0 + [detour [expr {$leg / $dbu}]])}]
+  }
+  return [list $length $manhattan $upper]
+}
+
 proc group_name {spec} {
   regsub {/.*} $spec {} spec
   regsub -all {\[\d+\]} $spec {[*]} spec
@@ -198,9 +234,16 @@ foreach segment $segments {
     }
     lassign [bus_end_centre $from] x0 y0
     lassign [bus_end_centre $to] x1 y1
-    set manhattan [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
-    set upper [expr {[crossing $x0 $y0 $x1 $y1] / $dbu}]
-    set length [expr {$manhattan * (1.0 + [detour $manhattan])}]
+    if {[dict exists $through $bus,$port,$name]} {
+      lassign [planned_legs $chain] length manhattan upper
+      set length [expr {$length / $dbu}]
+      set manhattan [expr {$manhattan / $dbu}]
+      set upper [expr {$upper / $dbu}]
+    } else {
+      set manhattan [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+      set upper [expr {[crossing $x0 $y0 $x1 $y1] / $dbu}]
+      set length [expr {$manhattan * (1.0 + [detour $manhattan])}]
+    }
     lappend manhattans $manhattan
     lappend lengths $length
     lappend uppers $upper
@@ -231,4 +274,15 @@ foreach inst $stations_placed {
     [format %.3f [expr {$y / $dbu}]] [$inst getOrient]] ,]
 }
 close $stations_out
-utl::info FLW 74 "$placed station registers, [llength $segments] segments written to $plan_dir"
+
+set logic_out [open $plan_dir/bus_plan_logic.csv w]
+puts $logic_out "# $generator; lower left corner in um, fixed for global placement only"
+puts $logic_out "instance,master,bus,port,segment,x_um,y_um"
+foreach entry $logic_placed {
+  lassign $entry inst segment
+  lassign [$inst getLocation] x y
+  puts $logic_out [join [list [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName] $segment \
+    [format %.3f [expr {$x / $dbu}]] [format %.3f [expr {$y / $dbu}]]] ,]
+}
+close $logic_out
+utl::info FLW 74 "$placed station registers, $logic chain logic cells, [llength $segments] segments written to $plan_dir"
