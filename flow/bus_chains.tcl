@@ -380,3 +380,27 @@ proc bus_keep_nets {phase} {
   }
   utl::info FLW 76 "bus plan: $count of [dict size $nets] nets on kept segments are don't-touch ($phase)"
 }
+
+# The bus plan's chain logic stays fixed through the flow. Released after
+# global placement in a trial, legalization moved its cells by 0.2 to 0.7 um
+# on average, each move lengthening two legs of a chain, and the level
+# comparison routed 16% and 32% over plan; don't-touch cells instead stop
+# timing-driven placement (RSZ-3006). Repair may size a fixed cell up into
+# the room kept beside it; one that has grown past that room is released to
+# the legalizer before it runs.
+proc bus_release_grown_logic {} {
+  set block [ord::get_db_block]
+  set plan_dir [expr {[info exists ::env(BUS_PLAN_DIR)] ? $::env(BUS_PLAN_DIR) : "doc"}]
+  lassign [bus_read_table $plan_dir/bus_plan_logic.csv] header cells
+  set released 0
+  foreach cell $cells {
+    set inst [$block findInst [dict get $cell instance]]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "FIRM"} continue
+    set planned [[[ord::get_db] findMaster [dict get $cell master]] getWidth]
+    if {[[$inst getMaster] getWidth] > 2 * $planned} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  utl::info FLW 77 "bus plan: $released chain logic cells grown past their room released to the legalizer"
+}

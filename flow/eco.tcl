@@ -68,6 +68,7 @@ foreach inst [$block getInsts] {
     lappend unchanged $inst
   }
 }
+bus_release_grown_logic
 detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED

@@ -51,9 +51,6 @@ bus_keep_nets setup
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-foreach entry $logic_placed {
-  [lindex $entry 0] setPlacementStatus PLACED
-}
 
 # The partial blockages over the write channels steer global placement only;
 # the legalizer would take them as hard and find no room for the channel's
@@ -137,6 +134,7 @@ bus_keep_nets setup
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
+bus_release_grown_logic
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 50 "placement is not legal: $message"

@@ -47,6 +47,7 @@ bus_keep_nets setup
 # The resizer keeps the routes of the nets it changes; only the nets of the
 # cells that legalization moves are routed again.
 global_route -start_incremental
+bus_release_grown_logic
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
 if {[catch {check_placement -verbose} message]} {

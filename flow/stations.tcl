@@ -96,8 +96,8 @@ proc station_place {name x_um y_um} {
   return $inst
 }
 
-proc site_place {inst x_um y_um} {
-  global station_rows station_site
+proc site_place {inst x_um y_um {room 0}} {
+  global station_rows station_site station_used
   set name [$inst getName]
   set master [$inst getMaster]
   set width [$master getWidth]
@@ -115,7 +115,7 @@ proc site_place {inst x_um y_um} {
     for {set step 0} {$step < 400} {incr step} {
       set found {}
       foreach candidate [list [expr {$x + $step * $station_site}] [expr {$x - $step * $station_site}]] {
-        if {[station_free $row_y $candidate $width]} {
+        if {[station_free $row_y $candidate [expr {$width + $room}]]} {
           set found $candidate
           break
         }
@@ -142,6 +142,9 @@ proc site_place {inst x_um y_um} {
   $inst setLocation $x $row_y
   $inst setPlacementStatus FIRM
   station_mark $inst
+  for {set site [expr {($x + $width) / $station_site}]} {$site * $station_site < $x + $width + $room} {incr site} {
+    dict set station_used $row_y,$site 1
+  }
   return $inst
 }
 
@@ -410,12 +413,13 @@ proc chain_logic {starts ends} {
   return $logic
 }
 
-# A cell on the chains of two bits is placed for the first.
+# A cell on the chains of two bits is placed for the first. Each keeps its
+# own width free to its right, so that repair can size it up in place.
 proc logic_place {inst x_um y_um segment} {
   global logic_placed logic_seen
   if {[dict exists $logic_seen $inst]} return
   dict set logic_seen $inst 1
-  site_place $inst $x_um $y_um
+  site_place $inst $x_um $y_um [[$inst getMaster] getWidth]
   lappend logic_placed [list $inst $segment]
 }
 
@@ -424,9 +428,7 @@ proc logic_place {inst x_um y_um segment} {
 # the buffer controller's read-address logic went into the centre channel at
 # x 125 to 165 um, so the request's bits to the columns east of it ran west
 # and back, and the level comparison went up to 14 um east of the level
-# station while the fill engine's mode registers stand west of it. The cells
-# are fixed for global placement only: repair and legalization may then
-# resize them and move them a little.
+# station while the fill engine's mode registers stand west of it.
 proc place_chain_logic {} {
   global logic_placed logic_seen
   set block [ord::get_db_block]
@@ -444,15 +446,18 @@ proc place_chain_logic {} {
     set side [expr {$port == 0 ? 1.0 : -1.0}]
 
     # Descrambler XOR gates between the history and descrambled registers,
-    # on the descrambled register's row, inside the box of each bit's ends.
+    # 1 um from the descrambled register's row toward the input register,
+    # inside the box of each bit's ends.
     foreach lane {0 1} {
       for {set bit 0} {$bit < 66} {incr bit} {
         set register [station_inst "u_port$port.u_descrambler.descrambled_blk${lane}_q\[$bit\]_reg"]
         set cells [chain_logic [list [bus_end "u_port$port.input_blk${lane}_q\[$bit\]_reg/*"]] \
           [list [$register findITerm D]]]
         lassign [station_box_centre [$register getBBox]] - register_y
+        set input_y [station_port_y "c${port}_blk$lane\[$bit\]"]
+        set target_y [expr {$register_y + ($input_y > $register_y ? 1.0 : ($input_y < $register_y ? -1.0 : 0.0))}]
         foreach inst [dict keys $cells] {
-          logic_place $inst [expr {$core_left + 6.7}] $register_y "client,$port,input register to descrambler"
+          logic_place $inst [expr {$core_left + 6.7}] $target_y "client,$port,input register to descrambler"
         }
       }
     }

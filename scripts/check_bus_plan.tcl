@@ -35,6 +35,7 @@ if {[catch {
   lassign [bus_read_table $plan_dir/bus_plan.csv] header segments
   lassign [bus_read_table $plan_dir/bus_plan_bits.csv] bits_header bits
   lassign [bus_read_table $plan_dir/bus_plan_stations.csv] stations_header stations
+  lassign [bus_read_table $plan_dir/bus_plan_logic.csv] logic_header logic_cells
   lassign [bus_read_table $plan_dir/bus_plan_misses.csv] misses_header misses
 } message]} {
   puts "FAIL read: $message"
@@ -77,6 +78,33 @@ dict for {group members} $groups {
   set moved [lmap member $members { expr {[llength $member] ? [join $member " "] : [continue]} }]
   report [expr {[llength $moved] == 0}] "stations $group" \
     "[expr {[llength $members] - [llength $moved]}] of [llength $members] at the plan's positions[expr {[llength $moved] ? ", [join [lrange $moved 0 2] {; }]" : ""}]"
+}
+
+# logic that the plan places, one line for each segment, on the placed
+# database; on later ones the lengths judge it, since a cell that repair
+# sizes past its room is released to the legalizer
+set groups {}
+foreach cell [expr {$stations_only ? $logic_cells : {}}] {
+  set name [dict get $cell instance]
+  set group "[dict get $cell bus], port [dict get $cell port], [dict get $cell segment]"
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    dict lappend groups $group [list $name missing]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set dx [expr {$x / $dbu - [dict get $cell x_um]}]
+  set dy [expr {$y / $dbu - [dict get $cell y_um]}]
+  if {abs($dx) > 0.0005 || abs($dy) > 0.0005} {
+    dict lappend groups $group [list $name [format "moved %.3f, %.3f um" $dx $dy]]
+  } else {
+    dict lappend groups $group {}
+  }
+}
+dict for {group members} $groups {
+  set moved [lmap member $members { expr {[llength $member] ? [join $member " "] : [continue]} }]
+  report [expr {[llength $moved] == 0}] "logic $group" \
+    "[expr {[llength $members] - [llength $moved]}] of [llength $members] cells at the plan's positions[expr {[llength $moved] ? ", [join [lrange $moved 0 2] {; }]" : ""}]"
 }
 if {$stations_only} {
   finish

@@ -3,7 +3,7 @@
 # pin centres the routed chain is from each north-edge AXI or scan input pin
 # through its port buffer to the register it loads, and from each such
 # register through its port buffer to its AXI or scan output pin, for chains
-# under 40 um. The bus plan's pin-access term comes from it; none of these
+# under 40 um. The bus plan weighs a pin-access term against it; none of these
 # nets is in the plan.
 
 source flow/bus_chains.tcl

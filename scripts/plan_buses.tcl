@@ -276,7 +276,7 @@ foreach inst $stations_placed {
 close $stations_out
 
 set logic_out [open $plan_dir/bus_plan_logic.csv w]
-puts $logic_out "# $generator; lower left corner in um, fixed for global placement only"
+puts $logic_out "# $generator; lower left corner in um, fixed through the flow"
 puts $logic_out "instance,master,bus,port,segment,x_um,y_um"
 foreach entry $logic_placed {
   lassign $entry inst segment
