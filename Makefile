@@ -153,18 +153,21 @@ $(FLOW_DIR)/final/layout.png: $(FLOW_DIR)/final/txc.gds
 	$(call run_stage,layout-picture,$(PYTHON_EXE) flow/layout_picture.py $< $@)
 final: $(FLOW_DIR)/final/txc.odb $(FLOW_DIR)/final/txc.gds $(FLOW_DIR)/final/layout.png
 
-# hand-off views: abstract LEF and Liberty at each corner, each corner in a
-# session of its own; the netlist, SPEF and GDS are the final stage's
+# hand-off views: abstract LEF and the early and late Liberty models of each
+# corner, each corner in a session of its own, which writes its early model
+# last; the netlist, SPEF and GDS are the final stage's
 VIEWS_DIR := $(FLOW_DIR)/views
 $(VIEWS_DIR)/inputs.sha256: $(FLOW_DIR)/final/txc.odb FORCE
 	$(call content_stamp,$< $(FLOW_DIR)/final/txc.spef flow/views.tcl $(OPENROAD_COMMON),$(VT_LIST))
-$(VIEWS_DIR)/txc_slow.lib: $(VIEWS_DIR)/inputs.sha256
+$(VIEWS_DIR)/txc_slow_early.lib: $(VIEWS_DIR)/inputs.sha256
 	$(call run_stage,views-slow,VIEW_CORNER=slow FINAL_ODB=$(FLOW_DIR)/final/txc.odb \
 	  FINAL_SPEF=$(FLOW_DIR)/final/txc.spef $(OPENROAD) flow/views.tcl)
-$(VIEWS_DIR)/txc_fast.lib: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_DIR)/txc_slow.lib
+$(VIEWS_DIR)/txc_fast_early.lib: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_DIR)/txc_slow_early.lib
 	$(call run_stage,views-fast,VIEW_CORNER=fast FINAL_ODB=$(FLOW_DIR)/final/txc.odb \
 	  FINAL_SPEF=$(FLOW_DIR)/final/txc.spef $(OPENROAD) flow/views.tcl)
-views: $(VIEWS_DIR)/txc_slow.lib $(VIEWS_DIR)/txc_fast.lib
+$(VIEWS_DIR)/txc.lef $(VIEWS_DIR)/txc_slow_late.lib: $(VIEWS_DIR)/txc_slow_early.lib ;
+$(VIEWS_DIR)/txc_fast_late.lib: $(VIEWS_DIR)/txc_fast_early.lib ;
+views: $(VIEWS_DIR)/txc_slow_early.lib $(VIEWS_DIR)/txc_fast_early.lib
 
 include flow/checks.mk
 include flow/own_checks.mk

@@ -25,9 +25,10 @@ define handoff_session
 endef
 
 # views, netlist, parasitics and GDS of the final database
+HANDOFF_MODELS := txc_slow_early.lib txc_slow_late.lib txc_fast_early.lib txc_fast_late.lib
 $(HANDOFF_DIR)/txc.gds $(HANDOFF_DIR)/txc.v $(HANDOFF_DIR)/txc.spef:
 	cp $(FINAL_DIR)/$(@F) $@
-$(HANDOFF_DIR)/txc.lef $(HANDOFF_DIR)/txc_slow.lib $(HANDOFF_DIR)/txc_fast.lib:
+$(HANDOFF_DIR)/txc.lef $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)):
 	cp $(VIEWS_DIR)/$(@F) $@
 $(HANDOFF_WORK)/database.tsv:
 	$(call handoff_session,netlist,NETLIST=$(HANDOFF_DIR)/txc_physical.v DUMP=$@ $(HANDOFF_SESSION) scripts/handoff_netlist.tcl)
@@ -54,7 +55,7 @@ $(HANDOFF_DIR)/timing/%_ports.rpt:
 # the block's own timing at its ports, and each view read back
 $(HANDOFF_WORK)/block_%.tsv:
 	$(call handoff_session,block-$*,HANDOFF_CORNER=$* $(HANDOFF_SESSION) scripts/handoff_pins.tcl)
-$(HANDOFF_WORK)/views_%.tsv: $(HANDOFF_DIR)/txc.lef $(HANDOFF_DIR)/txc_%.lib
+$(HANDOFF_WORK)/views_%.tsv: $(HANDOFF_DIR)/txc.lef $(HANDOFF_DIR)/txc_%_early.lib $(HANDOFF_DIR)/txc_%_late.lib
 	$(call handoff_session,readback-$*,HANDOFF_CORNER=$* DUMP=$@ $(HANDOFF_SESSION) scripts/handoff_readback.tcl)
 $(HANDOFF_WORK)/netlist.tsv: $(HANDOFF_DIR)/txc.v $(HANDOFF_DIR)/txc.spef
 	$(call handoff_session,readback-netlist,NETLIST=$(HANDOFF_DIR)/txc.v SPEF=$(HANDOFF_DIR)/txc.spef DUMP=$@ \
@@ -66,7 +67,7 @@ $(HANDOFF_WORK)/netlist_physical.tsv: $(HANDOFF_DIR)/txc_physical.v
 # The two sessions of the block's own timing take longest and start first;
 # the others share the remaining places.
 HANDOFF_FILES := $(addprefix $(HANDOFF_WORK)/,block_slow.tsv block_fast.tsv) \
-  $(addprefix $(HANDOFF_DIR)/,txc.gds txc.lef txc.v txc.spef txc_slow.lib txc_fast.lib txc_func.sdc txc_shift.sdc \
+  $(addprefix $(HANDOFF_DIR)/,txc.gds txc.lef txc.v txc.spef $(HANDOFF_MODELS) txc_func.sdc txc_shift.sdc \
     $(BUS_PLAN_HANDOFF) rtl-freeze-pins.csv) \
   $(addprefix $(HANDOFF_WORK)/,database.tsv views_slow.tsv views_fast.tsv netlist.tsv netlist_physical.tsv) \
   $(foreach corner,slow fast,$(foreach mode,func shift,$(HANDOFF_DIR)/timing/$(mode)_$(corner)_ports.rpt))

@@ -12,6 +12,7 @@ import tomllib
 
 TOLERANCE_PS = 1.0
 CORNERS = ["slow", "fast"]
+VIEWS = ["early", "late"]
 GROUPS = [
     ("client", re.compile(r"c[01]_")),
     ("mapper", re.compile(r"m[01]_")),
@@ -80,7 +81,7 @@ def block_groups(text):
     return found
 
 
-def liberty_arcs(path, corner):
+def liberty_arcs(path, library_name):
     """{(pin, check, transition, related): value or None} from the text of a
     model, with every timing group accounted for."""
     if not os.path.exists(path):
@@ -89,8 +90,8 @@ def liberty_arcs(path, corner):
     with open(path) as handle:
         text = handle.read()
     library = block_groups(text)
-    if not library or library[0][:2] != ("library", "txc_%s" % corner):
-        fail("%s: no library txc_%s" % (path, corner))
+    if not library or library[0][:2] != ("library", library_name):
+        fail("%s: no library %s" % (path, library_name))
         return None, set()
     cells = [group for group in block_groups(library[0][2]) or [] if group[0] == "cell"]
     if [cell[1] for cell in cells] != ["txc"]:
@@ -155,115 +156,151 @@ def show(value):
     return "-" if value is None else "%+.1f" % value
 
 
-def compare_corner(corner, handoff_dir, work_dir, allowed, supplies, lines, notes, effects):
-    model, liberty_pins = liberty_arcs(os.path.join(handoff_dir, "txc_%s.lib" % corner), corner)
+def block_key(key):
+    """The block's timing that an arc of a model stands for."""
+    view, pin, check, transition, related = key
+    if view == "early" and check == "clock_to_output":
+        check = "clock_to_output_early"
+    return (pin, check, transition, related)
+
+
+# what each model serves, and the direction in which the block can be worse
+SERVED = {
+    "early": [("hold", 1), ("clock_to_output", -1), ("insertion_min", -1)],
+    "late": [("setup", 1), ("clock_to_output", 1), ("insertion_max", 1)],
+}
+
+
+def compare_corner(corner, handoff_dir, work_dir, allowed, supplies, lines, notes, effects, spans):
+    models = {}
+    liberty_pins = {}
+    for view in VIEWS:
+        name = "txc_%s_%s" % (corner, view)
+        models[view], liberty_pins[view] = liberty_arcs(os.path.join(handoff_dir, name + ".lib"), name)
     dump = read_rows(os.path.join(work_dir, "views_%s.tsv" % corner))
     block = read_rows(os.path.join(work_dir, "block_%s.tsv" % corner))
-    if model is None or dump is None or block is None:
+    if None in models.values() or dump is None or block is None:
         return None
+    if liberty_pins["early"] != liberty_pins["late"]:
+        fail("%s: the early and the late model declare different pins" % corner)
 
+    # the timer's min analysis takes the early model, its max analysis the late one
     read_back = {}
     pin_delay = {}
     for row in dump:
         if row[0] == "arc":
-            read_back[tuple(row[1:5])] = float(row[5])
-        elif row[0] == "pin_delay" and row[1] == "max":
-            pin_delay[(row[3], row[2])] = float(row[4])
+            for view, value in zip(VIEWS, row[5:7]):
+                read_back[(view, *row[1:5])] = float(value)
+        elif row[0] == "pin_delay":
+            pin_delay[(row[1], row[3], row[2])] = float(row[4])
+    model = {(view, *key): value for view in VIEWS for key, value in models[view].items()}
     for key in model:
         if model[key] is None and key not in read_back:
-            fail("%s: %s %s %s against %s is in the file but not in the timer" % (corner, *key))
+            fail("%s %s: %s %s %s against %s is in the file but not in the timer" % (corner, *key))
     for key in read_back:
         if key not in model:
-            fail("%s: %s %s %s against %s is in the timer but not in the file" % (corner, *key))
+            fail("%s %s: %s %s %s against %s is in the timer but not in the file" % (corner, *key))
         model[key] = read_back[key]
 
     timing = {}
     for row in block[1:-1]:
         timing[tuple(row[0:4])] = [number(value) for value in row[4:7]]
 
-    # arcs of the model against the block without derates
+    # arcs of the models against the block without derates
     judged = {}
     for key, value in model.items():
-        pin, check, transition, related = key
+        view, pin, check, transition, related = key
         if check.endswith("_falling"):
-            fail("%s: %s has an arc on a falling clock edge, which the block does not launch or capture on"
-                 % (corner, pin))
+            fail("%s %s: %s has an arc on a falling clock edge, which the block does not launch or capture on"
+                 % (corner, view, pin))
             continue
-        if key not in timing:
-            fail("%s: %s %s %s against %s has no counterpart in the block's timing" % (corner, *key))
+        if block_key(key) not in timing:
+            fail("%s %s: %s %s %s against %s has no counterpart in the block's timing" % (corner, *key))
             continue
-        judged[key] = value - timing[key][0]
-    for key in timing:
-        pin, check, transition, related = key
-        if check in ("setup", "hold", "clock_to_output", "insertion_min", "insertion_max") and key not in model:
-            fail("%s: the block has %s %s %s against %s, the model has no arc" % (corner, *key))
+        judged[key] = value - timing[block_key(key)][0]
+    for pin, check, transition, related in timing:
+        for view in VIEWS:
+            if check == "clock_to_output_early" and view == "early":
+                check_of_view = "clock_to_output"
+            elif check in ("setup", "hold", "clock_to_output", "insertion_min", "insertion_max"):
+                check_of_view = check
+            else:
+                continue
+            if (view, pin, check_of_view, transition, related) not in model:
+                fail("%s: the block has %s %s %s against %s, the %s model has no arc"
+                     % (corner, pin, check, transition, related, view))
 
-    model_pins = {key[0] for key in model}
-    timed_pins = {key[0] for key in timing}
-    judged_by_pin = {}
-    for key in judged:
-        judged_by_pin.setdefault(key[0], []).append(key)
     clock_pins = {key[0] for key in timing if key[1].startswith("insertion")}
     pins_by_group = {}
-    if liberty_pins & supplies:
-        notes.append("txc_%s.lib declares the supplies %s as signal inputs"
-                     % (corner, " ".join(sorted(liberty_pins & supplies))))
-    for pin in sorted(liberty_pins - supplies):
+    if liberty_pins["late"] & supplies:
+        notes.append("txc_%s_early.lib and txc_%s_late.lib declare the supplies %s as signal inputs"
+                     % (corner, corner, " ".join(sorted(liberty_pins["late"] & supplies))))
+    for pin in sorted(liberty_pins["late"] - supplies):
         pins_by_group.setdefault("clock" if pin in clock_pins else group_of(pin), []).append(pin)
     ungrouped = pins_by_group.pop(None, [])
+    timed_pins = {key[0] for key in timing}
 
     beyond = []
-    for group in [name for name, _ in GROUPS] + ["clock"]:
-        pins = pins_by_group.get(group, [])
-        if not pins:
-            fail("%s: no %s pins in the model" % (corner, group))
-            continue
-        arcs = 0
-        group_worst = None
-        over = 0
-        for pin in pins:
-            if pin not in model_pins:
-                reason = allowed.get(pin, allowed.get(pin.split("[")[0]))
-                if reason and pin not in timed_pins:
-                    notes.append("%s %s: no arc and no path, as expected of %s" % (corner, pin, reason))
-                else:
-                    fail("%s: pin %s has no arc" % (corner, pin))
+    for view in VIEWS:
+        model_pins = {key[1] for key in model if key[0] == view}
+        judged_by_pin = {}
+        for key in judged:
+            if key[0] == view:
+                judged_by_pin.setdefault(key[1], []).append(key)
+        for group in [name for name, _ in GROUPS] + ["clock"]:
+            pins = pins_by_group.get(group, [])
+            if not pins:
+                fail("%s: no %s pins in the models" % (corner, group))
                 continue
-            keys = judged_by_pin.get(pin, [])
-            if not keys:
-                continue
-            arcs += len(keys)
-            pin_key = max(keys, key=lambda key: abs(judged[key]))
-            if group_worst is None or abs(judged[pin_key]) > abs(judged[group_worst]):
-                group_worst = pin_key
-            if abs(judged[pin_key]) > TOLERANCE_PS:
-                over += 1
-                beyond.append("%s %s %s %s against %s: model %.2f, block %.2f, difference %+.2f"
-                              % (corner, *pin_key, model[pin_key], timing[pin_key][0], judged[pin_key]))
-        where = "-" if group_worst is None else "%s %s %s" % group_worst[0:3]
-        lines.append("  %-6s %-7s %5d %6d %12s   %-36s %4d"
-                     % (corner, group, len(pins), arcs,
-                        "-" if group_worst is None else "%+.4f" % judged[group_worst], where, over))
-
-        # differences that the comparison leaves to the reader
-        for check in ("setup", "hold", "clock_to_output", "insertion_min", "insertion_max"):
-            keys = [key for pin in pins for key in judged_by_pin.get(pin, []) if key[1] == check]
-            if not keys:
-                continue
-            derated = worst([timing[key][1] - model[key] for key in keys if timing[key][1] is not None])
-            driven = []
-            for key in keys:
-                clock_pin, transition = (key[0], key[2]) if key[3] == "-" else (key[3], "rise")
-                if timing[key][2] is None or (clock_pin, transition) not in pin_delay:
+            arcs = 0
+            group_worst = None
+            over = 0
+            for pin in pins:
+                if pin not in model_pins:
+                    reason = allowed.get(pin, allowed.get(pin.split("[")[0]))
+                    if reason and pin not in timed_pins:
+                        if view == "late":
+                            notes.append("%s %s: no arc and no path, as expected of %s" % (corner, pin, reason))
+                    else:
+                        fail("%s %s: pin %s has no arc" % (corner, view, pin))
                     continue
-                sign = 1 if check == "setup" else -1
-                driven.append(timing[key][2] + sign * pin_delay[(clock_pin, transition)] - model[key])
-            effects.append((corner, group, check.replace("_", " "), derated, worst(driven)))
-            if check == "clock_to_output":
-                early = [timing[early_key][1] - model[key] for key in keys
-                         for early_key in [(key[0], "clock_to_output_early", key[2], key[3])]
-                         if early_key in timing and timing[early_key][1] is not None]
-                effects.append((corner, group, "clock to output, earliest", worst(early), None))
+                keys = judged_by_pin.get(pin, [])
+                if not keys:
+                    continue
+                arcs += len(keys)
+                pin_key = max(keys, key=lambda key: abs(judged[key]))
+                if group_worst is None or abs(judged[pin_key]) > abs(judged[group_worst]):
+                    group_worst = pin_key
+                if abs(judged[pin_key]) > TOLERANCE_PS:
+                    over += 1
+                    beyond.append("%s %s %s %s %s against %s: model %.2f, block %.2f, difference %+.2f"
+                                  % (corner, *pin_key, model[pin_key], timing[block_key(pin_key)][0],
+                                     judged[pin_key]))
+            where = "-" if group_worst is None else "%s %s %s" % group_worst[1:4]
+            lines.append("  %-6s %-5s %-7s %5d %6d %12s   %-36s %4d"
+                         % (corner, view, group, len(pins), arcs,
+                            "-" if group_worst is None else "%+.4f" % judged[group_worst], where, over))
+
+            # differences that the comparison leaves to the reader
+            for check, direction in SERVED[view]:
+                keys = [key for pin in pins for key in judged_by_pin.get(pin, []) if key[2] == check]
+                if not keys:
+                    continue
+                derated = [timing[block_key(key)][1] - model[key] for key in keys
+                           if timing[block_key(key)][1] is not None]
+                driven = []
+                for key in keys:
+                    _, pin, _, transition, related = key
+                    clock_pin, transition = (pin, transition) if related == "-" else (related, "rise")
+                    side = "min" if view == "early" else "max"
+                    if timing[block_key(key)][2] is None or (side, clock_pin, transition) not in pin_delay:
+                        continue
+                    sign = 1 if check == "setup" else -1
+                    driven.append(timing[block_key(key)][2] + sign * pin_delay[(side, clock_pin, transition)]
+                                  - model[key])
+                effects.append((corner, view, group, check, direction, derated, driven))
+                if check == "clock_to_output":
+                    spans.append((corner, view, group, {key[1:]: model[key] for key in keys}))
     if ungrouped:
         notes.append("%s: not compared, in no group: %s" % (corner, " ".join(ungrouped)))
     for line in beyond:
@@ -290,6 +327,7 @@ def main():
     lines = []
     notes = []
     effects = []
+    spans = []
     views = []
 
     # netlists, abstract and parasitics against the database
@@ -299,7 +337,7 @@ def main():
     supplies = {row[1] for row in database or [] if row[0] == "supply"}
     dumps = {}
     for corner in CORNERS:
-        dumps[corner] = compare_corner(corner, handoff_dir, work_dir, allowed, supplies, lines, notes, effects)
+        dumps[corner] = compare_corner(corner, handoff_dir, work_dir, allowed, supplies, lines, notes, effects, spans)
     if database:
         ports = pin_set(database, "port", supplies)
         instances = int(value_of(database, "instances")[0])
@@ -309,7 +347,7 @@ def main():
             if not dump:
                 continue
             if pin_set(dump, "liberty_pin", supplies) != ports:
-                fail("txc_%s.lib: its pins differ from the database's ports" % corner)
+                fail("txc_%s_late.lib: its pins differ from the database's ports" % corner)
             if corner == "slow":
                 if pin_set(dump, "lef_pin", supplies) != ports:
                     fail("txc.lef: its pins differ from the database's ports")
@@ -342,22 +380,41 @@ def main():
         record.write("Views read back, each in a fresh OpenROAD session:\n")
         record.write("\n".join(views) + "\n")
         for corner in CORNERS:
-            record.write("  %-16s %s\n" % ("txc_%s.lib" % corner, "instantiated under a wrapper with the kit at %s" % corner
-                                                 if dumps.get(corner) else "not read"))
+            record.write("  %-16s %s\n" % ("txc_%s_*.lib" % corner,
+                                             "read -min (early) and -max (late), instantiated under a wrapper "
+                                             "with the kit at %s" % corner if dumps.get(corner) else "not read"))
         record.write("\nModel arcs against the block's own timing (ps). The block is timed on the final database\n"
                      "with its SPEF and the functional constraints without driving cells, and without their\n"
-                     "derates, since write_timing_model sets the derates aside. Output arcs are taken at the\n"
-                     "constraints' load. Clock pins compare the model's insertion delay. Limit %.1f ps.\n\n"
+                     "derates, since write_timing_model sets the derates aside. The early model is held to the\n"
+                     "block's earliest clock to output, the late model to its latest, and both to its setup,\n"
+                     "hold and clock insertion. Output arcs are taken at the constraints' load. Limit %.1f ps.\n\n"
                      % TOLERANCE_PS)
-        record.write("  corner group    pins   arcs    worst diff   at                                 over\n")
+        record.write("  corner model group    pins   arcs    worst diff   at                                 over\n")
         record.write("\n".join(lines) + "\n")
+
+        record.write("\nClock to output of the models at the constraints' load (ps): the earliest arc of the early\n"
+                     "model, the latest of the late model, and the largest difference between the two at one pin.\n\n")
+        record.write("  corner group    earliest    latest   largest difference at\n")
+        by_group = {}
+        for corner, view, group, values in spans:
+            by_group.setdefault((corner, group), {})[view] = values
+        for (corner, group), values in by_group.items():
+            if set(values) != set(VIEWS) or set(values["early"]) != set(values["late"]):
+                fail("%s %s: the early and the late model have different clock-to-output arcs" % (corner, group))
+                continue
+            spread = max(values["late"], key=lambda key: values["late"][key] - values["early"][key])
+            record.write("  %-6s %-7s %9.1f %9.1f %10.1f   %s %s\n"
+                         % (corner, group, min(values["early"].values()), max(values["late"].values()),
+                            values["late"][spread] - values["early"][spread], spread[0], spread[2]))
+
         record.write("\nDifferences not judged (ps), block less model, the worst of each group. Derated: the\n"
-                     "block with the constraints' 5% derates. Driven: without derates, with the constraints'\n"
-                     "driving cells, less their own delay into the clock pin, which the top adds itself. The\n"
-                     "earliest clock to output is the block's with derates against the model's only, late value.\n\n")
-        record.write("  corner group   check                      derated   driven\n")
-        for corner, group, check, derated, driven in effects:
-            record.write("  %-6s %-7s %-25s %8s %8s\n" % (corner, group, check, show(derated), show(driven)))
+                     "block with the constraints' 5% derates (10% on the SRAMs). Driven: without derates, with\n"
+                     "the constraints' driving cells, less their own delay into the clock pin, which the top\n"
+                     "adds itself.\n\n")
+        record.write("  corner model group   check                derated   driven\n")
+        for corner, view, group, check, _, derated, driven in effects:
+            record.write("  %-6s %-5s %-7s %-19s %8s %8s\n"
+                         % (corner, view, group, check.replace("_", " "), show(worst(derated)), show(worst(driven))))
         if notes:
             record.write("\nNotes:\n")
             for line in notes:

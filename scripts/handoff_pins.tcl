@@ -1,5 +1,5 @@
-# The block's own timing at its ports, in the terms of its Liberty model, at
-# one corner. The constraints are those the model was written from, taken as
+# The block's own timing at its ports, in the terms of its Liberty models, at
+# one corner. The constraints are those the models were written from, taken as
 # they stand, then without their derates as write_timing_model takes them,
 # then without derates but with the driving cells put back.
 source flow/common.tcl

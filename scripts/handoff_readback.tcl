@@ -1,7 +1,7 @@
 # Hand-off views read in a fresh session, with what the tools made of them
 # written to DUMP: a netlist linked against the kit cells (NETLIST, with its
-# parasitics if SPEF is set), or the abstract and the Liberty model at one
-# corner (HANDOFF_CORNER), instantiated once under a wrapper.
+# parasitics if SPEF is set), or the abstract and the early and late Liberty
+# models of one corner (HANDOFF_CORNER), instantiated once under a wrapper.
 source flow/common.tcl
 source scripts/handoff_corner.tcl
 
@@ -84,7 +84,8 @@ if {[info exists ::env(NETLIST)]} {
 set corner $::env(HANDOFF_CORNER)
 read_corner $corner
 read_lef $handoff_dir/txc.lef
-read_liberty $handoff_dir/txc_$corner.lib
+read_liberty -max $handoff_dir/txc_${corner}_late.lib
+read_liberty -min $handoff_dir/txc_${corner}_early.lib
 
 # abstract
 set master [[ord::get_db] findMaster txc]
@@ -99,7 +100,7 @@ foreach mterm [$master getMTerms] {
 }
 
 # wrapper with one instance of the model, port for port
-set cell [get_lib_cells txc_$corner/txc]
+set cell [get_lib_cells txc_${corner}_late/txc]
 set declarations {}
 set connections {}
 set ports [$cell liberty_port_iterator]
@@ -136,7 +137,9 @@ read_sdc $work_dir/wrapper_constraints_$corner.sdc
 unset_timing_derate
 sta::worst_slack_cmd max
 
-# every arc of the model, at the constraints' output load
+# every arc of the models at the constraints' output load: the early
+# model's as the timer takes it for hold, the late model's for setup
+set scene [sta::cmd_scene]
 set roles {setup setup hold hold {Reg Clk to Q} clock_to_output}
 foreach pin [get_pins u_txc/*] {
   foreach vertex [$pin vertices] {
@@ -151,9 +154,8 @@ foreach pin [get_pins u_txc/*] {
         if {[$arc from_edge_name] ne "rise"} {
           set check ${check}_falling
         }
-        set value [tcl::mathfunc::max {*}[$edge arc_delays $arc]]
-        emit arc [local_name [$edge to_pin]] $check [$arc to_edge_name] [local_name [$edge from_pin]] \
-          [format %.4f [expr {$value * 1e12}]]
+        set values [lmap side {min max} { format %.4f [expr {[$edge arc_delay $arc $scene $side] * 1e12}] }]
+        emit arc [local_name [$edge to_pin]] $check [$arc to_edge_name] [local_name [$edge from_pin]] {*}$values
       }
     }
     $edges finish
