@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds the hand-off views, as read back, to the final database and to the
-block's own timing at each port, and writes the read-back record.
+block's own timing at each port, and writes the read-back record and the
+margins that the models leave to the chip.
 
 usage: scripts/handoff_compare.py HANDOFF_DIR WORK_DIR SIGNOFF_CONFIG RUN COMMIT
 """
@@ -12,6 +13,7 @@ import tomllib
 
 TOLERANCE_PS = 1.0
 CORNERS = ["slow", "fast"]
+CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 VIEWS = ["early", "late"]
 GROUPS = [
     ("client", re.compile(r"c[01]_")),
@@ -320,6 +322,52 @@ def value_of(rows, kind):
     return None
 
 
+# rows of the margin table: group, ports, and the check of each model
+MARGIN_ROWS = [
+    ("client", "client inputs ``c0_ c1_``", "setup", "hold"),
+    ("mapper", "mapper requests ``m0_req m1_req``", "setup", "hold"),
+    ("AXI", "AXI inputs ``s_axi_``", "setup", "hold"),
+    ("reset", "``rst_n`` and ``axi_rst_n``", "setup", "hold"),
+    ("scan", "``scan_in``", "setup", "hold"),
+    ("mapper", "mapper outputs", "clock_to_output", "clock_to_output"),
+    ("AXI", "AXI outputs", "clock_to_output", "clock_to_output"),
+    ("scan", "``scan_out``", "clock_to_output", "clock_to_output"),
+    ("clock", "clock tree paths of ``clk`` and ``axi_clk``", "insertion_max", "insertion_min"),
+]
+
+
+def write_margins(path, run, commit, effects):
+    """The table of margins that the chip adds to the models, as the
+    integration notes give it."""
+    found = {}
+    for corner, view, group, check, direction, derated, _ in effects:
+        if derated:
+            found[(corner, view, group, check)] = max(direction * value for value in derated)
+    rows = []
+    for group, ports, late_check, early_check in MARGIN_ROWS:
+        row = [ports]
+        for view, check in (("late", late_check), ("early", early_check)):
+            for corner in CORNERS:
+                key = (corner, view, group, check)
+                if key not in found:
+                    fail("no %s margin for %s at %s" % (view, ports, corner))
+                    row.append("-")
+                else:
+                    row.append("%.1f" % found[key])
+        rows.append(row)
+    header = ["ports"] + ["%s %s" % (view, CORNER_NAMES[corner]) for view in ("late", "early") for corner in CORNERS]
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    with open(path, "w") as handle:
+        handle.write("Margins of run %s (commit %s), in ps, from the read-back of ``make handoff``.\n\n" % (run, commit))
+        handle.write(rule + "\n")
+        handle.write("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip() + "\n")
+        handle.write(rule + "\n")
+        for row in rows:
+            handle.write("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() + "\n")
+        handle.write(rule + "\n")
+
+
 def main():
     handoff_dir, work_dir, signoff_config, run, commit = sys.argv[1:6]
     record_path = os.path.join(handoff_dir, "readback.txt")
@@ -375,6 +423,8 @@ def main():
                 views.append("  txc.spef         read onto txc.v, every loaded driver annotated (%s drivers without loads)"
                              % drivers[0])
 
+    write_margins(os.path.join(handoff_dir, "margins.rst"), run, commit, effects)
+
     with open(record_path, "w") as record:
         record.write("Read-back of the hand-off views of txc, run %s, commit %s\n\n" % (run, commit))
         record.write("Views read back, each in a fresh OpenROAD session:\n")
@@ -410,7 +460,7 @@ def main():
         record.write("\nDifferences not judged (ps), block less model, the worst of each group. Derated: the\n"
                      "block with the constraints' 5% derates (10% on the SRAMs). Driven: without derates, with\n"
                      "the constraints' driving cells, less their own delay into the clock pin, which the top\n"
-                     "adds itself.\n\n")
+                     "adds itself. The derated column gives the margins of margins.rst.\n\n")
         record.write("  corner model group   check                derated   driven\n")
         for corner, view, group, check, _, derated, driven in effects:
             record.write("  %-6s %-5s %-7s %-19s %8s %8s\n"

@@ -60,6 +60,7 @@ def catalogue(environment):
         ("bus_plan_misses.csv", "-", "-", "bus plan, listed misses", "doc/bus_plan_misses.csv"),
         ("rtl-freeze-pins.csv", "-", "-", "pin order and die outline of the RTL freeze", "runs/rtl-freeze-pins.csv"),
         ("readback.txt", BOTH, "func", "read-back of the views against the database and its timing", "this run"),
+        ("margins.rst", BOTH, "func", "margins that the chip adds to the models, from the read-back", "this run"),
         ("manifest.txt", "-", "-", "this list", "this run"),
     ]
     timed = "timed on %s/txc.odb with txc.spef" % final
