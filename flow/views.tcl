@@ -52,7 +52,7 @@ read_spef $::env(FINAL_SPEF)
 
 # late model
 # For the same reason the model must be the session's first timing (timed
-# once before it, its arcs came out 11.5 ps late at SS).
+# once before it, its arcs came out 10 to 12 ps late at SS).
 write_timing_model -library_name txc_${corner}_late $stage_dir/txc_${corner}_late.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/txc.lef
