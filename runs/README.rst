@@ -179,3 +179,14 @@ that gives the figure was not reached.
      - 0 router; DRC 0 on 51 windows; 176 of 253 over seeds 1 to 12
      - 37,597 placed cells, 54.7%
      - `release-1.1 <release-1.1.rst>`_
+   * - h1-early-late
+     - 84aa62f
+     - ``make views`` and ``make handoff`` on release 1.1's build: early and
+       late Liberty models at SS and FF, read-back pass, margins written
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release 1.1's layout
+     - `handoff-models <handoff-models.rst>`_

@@ -1,0 +1,147 @@
+Early and late timing models
+============================
+
+Release 1.1 handed over one Liberty model a corner, written by OpenROAD's
+``write_timing_model``, with one clock-to-output arc an output. Its read-back
+showed the block's earliest clock to output, timed with the derates, up to
+47.7 ps before that arc at SS (AXI outputs), so a chip's hold check at a
+register that a block output reaches was optimistic by as much.
+
+What ``write_timing_model`` gives
+---------------------------------
+
+The installed OpenROAD is 26Q2, whose ``write_timing_model`` takes
+``-scene``, ``-library_name`` and ``-cell_name``. Its own source is not on the
+machine. OpenSTA's public source of the same interface
+(``search/MakeTimingModel.cc``, the version with scenes) was read, and the
+models of run release-1.1 bear it out:
+
+* one library for one scene (corner), timed with the constraints' derates,
+  port delays, port loads and clock latencies set aside;
+* at each input, one setup and one hold value for each edge against each
+  clock, the largest over the registers reached, as scalars;
+* at each output, one clock-to-output arc for each launching clock edge,
+  from the latest arrival only (its analysis side is fixed at max), as a
+  table over the output load built from the driver's own table, with the
+  driver's output transitions;
+* at each clock pin, a minimum and a maximum clock tree path;
+* input-to-output arcs, from the latest path only (``txc`` has none).
+
+It has no option for the earliest clock to output. In a trial session that
+timed the design before writing the model (to measure the arrivals first),
+every clock-to-output arc came out 10 to 12 ps late at SS, because the
+reduced parasitics then keep the constraints' 4 fF port load. The model is
+therefore the session's first timing.
+
+Fix
+---
+
+Commit 6d85e19 writes two models a corner, each corner still in a session of
+its own. ``txc_CORNER_late.lib`` is ``write_timing_model``'s, identical to
+release 1.1's ``txc_CORNER.lib`` apart from the library name.
+``txc_CORNER_early.lib`` is the same file with each of the 1,234
+clock-to-output tables (617 outputs, rise and fall) moved by the output's
+earliest less its latest arrival, timed after the model in the same session
+without derates, with the SPEF read again, at the constraints' load. A chip
+reads them with ``read_liberty -min`` and ``-max``. The read-back does the
+same and holds each model to the block. Commit b9ff344 makes it also write
+the margins of the integration notes to ``build/handoff/margins.rst``.
+
+Run h1-early-late
+-----------------
+
+On a copy of release 1.1's build, at commit 84aa62f: ``make views THREADS=4`` redid only the two views sessions (43 s and
+38 s), and ``make handoff THREADS=4 RUN=h1-early-late`` took 326 s and wrote
+52 files (49 before: two models became four, and ``margins.rst`` was added).
+GDS, netlists, SPEF, LEF and timing reports have the hashes of release 1.1's
+hand-off. The read-back at SS::
+
+  corner model group    pins   arcs    worst diff   at                                 over
+  slow   early client    266   1064      +0.0001   c0_blk0[0] setup rise                   0
+  slow   early mapper    548   1100      -0.2881   m0_blk[169] clock_to_output rise        0
+  slow   early AXI       106    306      -0.2106   s_axi_awready clock_to_output rise      0
+  slow   early reset       2      8      +0.0002   axi_rst_n setup rise                    0
+  slow   early scan       64    192      -0.2447   scan_out[8] clock_to_output rise        0
+  slow   early clock       2      8      +0.0000   axi_clk insertion_max fall              0
+  slow   late  client    266   1064      +0.0001   c0_blk0[0] setup rise                   0
+  slow   late  mapper    548   1100      -0.2881   m0_blk[169] clock_to_output rise        0
+  slow   late  AXI       106    306      -0.2106   s_axi_awready clock_to_output rise      0
+  slow   late  reset       2      8      +0.0002   axi_rst_n setup rise                    0
+  slow   late  scan       64    192      -0.2447   scan_out[8] clock_to_output rise        0
+  slow   late  clock       2      8      +0.0000   axi_clk insertion_max fall              0
+
+At FF every group is within 0.30 ps likewise, and the last line reads
+``readback: pass``. The early model's worst difference equals the late
+model's (0.29 ps at ``m0_blk[169]``), which it inherits from the late model's
+load table at 4 fF. The same two commands at b9ff344, before the
+comment change of 84aa62f, gave byte-identical models and the same figures.
+
+Clock to output of the models at the constraints' load, in ps:
+
+======  ===============  ========  ========  =================================
+corner  outputs          earliest  latest    largest difference at one pin
+======  ===============  ========  ========  =================================
+SS      mapper           323.5     361.6     19.0 (``m0_blk[15]`` rise)
+SS      AXI              359.7     436.5     27.5 (``s_axi_awready`` rise)
+SS      ``scan_out``     368.3     539.1     19.9 (``scan_out[29]`` rise)
+FF      mapper           194.1     221.9     10.2 (``m0_blk[0]`` rise)
+FF      AXI              206.6     251.8     15.3 (``s_axi_awready`` fall)
+FF      ``scan_out``     217.3     302.8     11.7 (``scan_out[21]`` fall)
+======  ===============  ========  ========  =================================
+
+``s_axi_awready`` comes from one register through an inverter and a buffer.
+Timed in a views session without derates (``report_checks -rise_to``), its
+early rise reaches the pin at 409.2 ps and its late rise at 436.7 ps: the
+clock arrives 8.2 ps sooner and the inverter drives 5.6 fF instead of 7.8 fF,
+since the timer takes the low end of the kit's input capacitance ranges on
+early paths.
+
+Margins that the chip adds, block with derates against the model, worst of
+each group, in ps:
+
+=====================  ===========  ===========  ===============
+outputs, earlier       SS, before   SS, after    FF, before/after
+=====================  ===========  ===========  ===============
+mapper                 35.5         17.4         20.2 / 10.6
+AXI                    47.7         20.5         26.9 / 11.6
+``scan_out``           43.4         26.2         23.6 / 14.6
+=====================  ===========  ===========  ===============
+
+Before is run release-1.1 against its one model; after is run h1-early-late
+against the early model. The other margins (setup, hold, later clock to
+output, clock tree paths) are unchanged, since those arcs are the same.
+
+The read-back on a model without early arcs
+-------------------------------------------
+
+On a copy of run h1-early-late's hand-off, every clock-to-output timing group
+was taken out of ``txc_slow_early.lib`` and the slow read-back and the
+comparison were run again, from the checkout at 84aa62f::
+
+  cp -a build/handoff /tmp/handoff-no-early
+  awk '/^      timing\(\) \{$/ {group = $0; open = 1; next} open {group = group "\n" $0; if ($0 == "      }") {if (group !~ /timing_type : rising_edge;/) print group; open = 0}; next} {print}' build/handoff/txc_slow_early.lib > /tmp/handoff-no-early/txc_slow_early.lib
+  make HANDOFF_DIR=/tmp/handoff-no-early /tmp/handoff-no-early/readback/views_slow.tsv
+  python3 scripts/handoff_compare.py /tmp/handoff-no-early /tmp/handoff-no-early/readback signoff/txc.toml h1-early-late-no-early $(git rev-parse HEAD)
+
+The session itself passed: OpenSTA gave 617 warnings such as
+``[WARNING STA-1111] cell txc_slow_late/txc clk -> m0_valid timing group Reg
+Clk to Q not found in cell txc_slow_early/txc.`` and timed the early side on
+the late arcs. The comparison printed ``readback: fail
+(/tmp/handoff-no-early/readback.txt)`` and exited 1, with 1,851 ``FAIL``
+lines in the record, among them::
+
+  FAIL slow early: s_axi_awready clock_to_output rise against axi_clk is in the timer but not in the file
+  FAIL slow early s_axi_awready clock_to_output rise against axi_clk: model 436.45, block 409.21, difference +27.25
+
+The early mapper, AXI and ``scan_out`` groups had 546, 39 and 32 pins over
+the limit, and their derated differences came out as release 1.1's (-35.5,
+-47.7 and -43.4 ps), which the copy's ``margins.rst`` also gave.
+
+Not checked
+-----------
+
+The read-back compares the clock-to-output arcs at the constraints' 4 fF load
+only, not along the rest of the load tables. The early models' output
+transitions are the late paths' and are not compared. The models were read
+only by OpenROAD's OpenSTA, not by another timer, and no chip was timed with
+them. Sign-off was not run again, since the layout is release 1.1's.
