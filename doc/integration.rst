@@ -10,7 +10,8 @@ design behind it in *Bastidon-TXC specification*.
 
 Figures that a new run of the block can change are kept in the tables below,
 each named with the run that gave it. The margins to add to the models are
-those of release 1.1 (run release-1.1, record *Release 1.1*); the other
+those of release 1.1's layout with its early and late models (run
+h1-early-late, record *Early and late timing models*); the other
 tables are still those of run closure-1 (record *Closure on the frozen
 outline*), release 1.0's layout, and were not measured again. SS is 0.63 V and 100 C, TT 0.7 V
 and 25 C, FF 0.77 V and 0 C.
@@ -176,10 +177,10 @@ skew row less the difference of the driver rows, and earlier by the second
 skew row plus that difference.
 
 The chip must balance each instance's ``clk`` and ``axi_clk`` pins as sinks
-with that insertion delay, at SS and at FF. The hand-off Liberty also carries
-a minimum and a maximum clock tree path on both pins. They bound the tree as
-the model times it, SRAM clock pins included, without the derates and from
-the pins. For ``clk`` their midpoint lies well away from the mean arrival at
+with that insertion delay, at SS and at FF. Both hand-off Liberty models of a
+corner also carry the same minimum and maximum clock tree path on both pins.
+They bound the tree as the models time it, SRAM clock pins included, without
+the derates and from the pins. For ``clk`` their midpoint lies well away from the mean arrival at
 the port registers. Set the pins' insertion delay explicitly rather than
 balancing by those values.
 
@@ -245,25 +246,74 @@ data, and their budgets only keep the chain ends timed.
 Timing models
 -------------
 
-The hand-off Liberty models, ``txc_slow.lib`` and ``txc_fast.lib``, are
-written by OpenROAD's ``write_timing_model`` from the final database, its SPEF
-and the functional constraints without their driving cells, so that every arc
-starts or ends at a pin. ``make handoff`` reads each view back in a fresh
-session and holds every arc of the models to the block's own timing under the
-same conditions, within 1 ps. The models still leave out the following, and
-the chip must make up for each.
+Each corner has two hand-off Liberty models of the cell ``txc``, an early and
+a late one, with the same pins and arcs:
 
-* On-chip variation. ``write_timing_model`` sets the constraints' 5% derates
-  aside, so the arcs carry no variation margin for the inside of the block.
-  Timed with the derates, the block needs more setup and hold time at its
-  inputs than the models state, and its outputs change later. The chip must
-  add the margins of the table below to the models' arcs at every instance.
-  The clock tree paths on the clock pins are without derates as well.
-* The early clock to output. Each output has a single clock-to-output arc,
-  the latest. With the derates, an output can change earlier than that arc
-  by the last rows of the table. A hold check at a chip register that a
-  block output reaches is therefore optimistic by that much on the models
-  alone, and the chip must add it there as hold margin.
+=======  ======================  ======================
+corner   early model             late model
+=======  ======================  ======================
+SS       ``txc_slow_early.lib``  ``txc_slow_late.lib``
+FF       ``txc_fast_early.lib``  ``txc_fast_late.lib``
+=======  ======================  ======================
+
+The chip must read both models of a corner, the early one for its hold
+analysis and the late one for setup. In OpenSTA that is
+``read_liberty -min txc_slow_early.lib`` and
+``read_liberty -max txc_slow_late.lib``, with ``-corner`` where the chip
+defines several corners. Either model read alone gives one side of the
+block only.
+
+=========================  ==============================  ==============================
+arcs                       early model                     late model
+=========================  ==============================  ==============================
+clock to output            earliest arrival at the output  latest arrival at the output
+setup and hold at inputs   the block's setup and hold      the same values
+clock tree paths           minimum and maximum             the same values
+=========================  ==============================  ==============================
+
+The late model is written by OpenROAD's ``write_timing_model`` from the final
+database, its SPEF and the functional constraints without their driving
+cells, so that every arc starts or ends at a pin. It gives each input one
+setup and one hold value against its clock, the largest over the registers
+that the input reaches, independent of the input transition. It gives each
+output one clock-to-output arc, a table over the output load built from the
+output driver's own table and set by the latest path to the output only,
+and each clock pin a minimum and a maximum clock tree path. It sets the
+constraints' derates, port delays, port loads and clock latencies aside, and
+it has no option for an early clock-to-output. The early model is therefore
+the late model with each clock-to-output table moved by the output's
+earliest less its latest arrival, both timed in the same session without
+derates at the constraints' load. Its output transitions are those of the
+late model. A Liberty arc holds only one delay table for each edge, so one
+model cannot carry both sides without two parallel arcs on every output,
+which tools read differently.
+
+Even without derates an output's early arc can lie well before its late arc.
+The kit's cells give their inputs a capacitance range, and the timer takes
+its low end on early paths. ``s_axi_awready``, which comes from one register
+through an inverter and a buffer, therefore rises 27.5 ps sooner on its early
+path than on its late one at SS.
+
+``make handoff`` reads each corner's pair of models back in a fresh session
+with ``read_liberty -min`` and ``-max`` and instantiates the cell under a
+wrapper. It holds every early clock-to-output arc to the block's earliest
+clock to output, every late one to its latest, and the setup, hold and clock
+tree paths of both models to the block's, all without derates or driving
+cells and at the constraints' load, within 1 ps. An arc that is in a model's
+file but not in the timer, or the reverse, also fails it. Note that OpenSTA,
+given an early model that lacks an arc of the late one, only warns
+(STA-1111) and times the early side on the late arc.
+
+The models still leave out the following, and the chip must make up for each.
+
+* On-chip variation. Neither model includes the constraints' derates (5% on
+  cells and nets, 10% on the SRAMs), since ``write_timing_model`` sets them
+  aside and the early model is moved by arrivals timed without them. Timed
+  with the derates, the block needs more setup and hold time at its inputs
+  than the models state, its outputs change later than the late arcs and
+  earlier than the early arcs, and its clock trees spread wider than the
+  clock tree paths. The chip must add the margins of the table below to the
+  models' arcs at every instance.
 * Access to M9. The abstract LEF obstructs the whole of M9 over the outline,
   so the chip's grid reaches the M9 power pins only from Pad, through V9
   vias (see Power pins).
@@ -271,29 +321,35 @@ the chip must make up for each.
   no arc and no capacitance, not as supply pins. The chip netlist must
   connect them to its supply nets and never to a signal.
 
-Margins of run release-1.1, in ps, from the read-back of ``make handoff``.
-Each figure is the block timed with the derates less the model, the worst of
-its group. For inputs it is the larger of setup and hold. The read-back puts
-the mapper's requests and outputs in one group, so the request row is the
-group's input figure.
+Margins of the release-1.1 layout, run h1-early-late, in ps, from the
+read-back of ``make handoff``, which writes them to
+``build/handoff/margins.rst``. Each figure is the block timed with its
+derates against the model, the worst of its group. A late margin adds to the
+late model's setup values, clock-to-output and maximum clock tree path. An
+early margin adds to the early model's hold values, and the chip takes the
+early model's clock-to-output and minimum clock tree path that much earlier.
+The read-back puts the mapper's requests and outputs in one group, so the
+request row is the group's input figure.
 
-=====================================================  ======  ======
-margin to add to the models                            SS      FF
-=====================================================  ======  ======
-setup and hold, client inputs ``c0_ c1_``              23.9    13.7
-setup and hold, mapper requests ``m0_req m1_req``      22.2    13.1
-setup and hold, AXI inputs ``s_axi_``                  29.3    16.8
-setup and hold, ``rst_n`` and ``axi_rst_n``            21.6    12.4
-setup and hold, ``scan_in``                            26.2    15.4
-later clock to output, mapper outputs                  18.3    11.3
-later clock to output, AXI outputs                     22.0    12.8
-later clock to output, ``scan_out``                    27.2    15.4
-earlier output change, mapper outputs                  35.5    20.2
-earlier output change, AXI outputs                     47.7    26.9
-earlier output change, ``scan_out``                    43.4    23.6
-clock tree path, min, earlier                          12.5    7.0
-clock tree path, max, later                            17.7    9.9
-=====================================================  ======  ======
+===========================================  =======  =======  ========  ========
+ports                                        late SS  late FF  early SS  early FF
+===========================================  =======  =======  ========  ========
+client inputs ``c0_ c1_``                    23.7     13.6     23.9      13.7
+mapper requests ``m0_req m1_req``            22.2     13.1     22.0      13.0
+AXI inputs ``s_axi_``                        29.3     16.8     25.0      14.0
+``rst_n`` and ``axi_rst_n``                  21.4     12.3     21.6      12.4
+``scan_in``                                  26.1     15.3     26.2      15.4
+mapper outputs                               18.3     11.3     17.4      10.6
+AXI outputs                                  22.0     12.8     20.5      11.6
+``scan_out``                                 27.2     15.4     26.2      14.6
+clock tree paths of ``clk`` and ``axi_clk``  17.7     9.9      12.5      7.0
+===========================================  =======  =======  ========  ========
+
+The early margins of the outputs are the derates of the block's earliest
+paths alone. Release 1.1's models gave the late arcs only, and against them
+the same outputs changed earlier by up to 35.5 ps (mapper), 47.7 ps (AXI)
+and 43.4 ps (``scan_out``) at SS, and by 20.2, 26.9 and 23.6 ps at FF (run
+release-1.1).
 
 Static IR drop
 --------------
