@@ -41,7 +41,7 @@ $(HANDOFF_DIR)/txc_shift.sdc:
 	cp $(SHIFT_SDC) $@
 
 # bus plan and the pin order of the RTL freeze
-BUS_PLAN_HANDOFF := bus_plan.rst bus_plan.csv bus_plan_bits.csv bus_plan_stations.csv bus_plan_misses.csv
+BUS_PLAN_HANDOFF := bus_plan.rst bus_plan.csv bus_plan_bits.csv bus_plan_stations.csv bus_plan_logic.csv bus_plan_misses.csv
 $(addprefix $(HANDOFF_DIR)/,$(BUS_PLAN_HANDOFF)):
 	cp doc/$(@F) $@
 $(HANDOFF_DIR)/rtl-freeze-pins.csv:

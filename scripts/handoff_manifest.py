@@ -57,6 +57,7 @@ def catalogue(environment):
         ("bus_plan.csv", "-", "-", "bus plan, segments", "doc/bus_plan.csv"),
         ("bus_plan_bits.csv", "-", "-", "bus plan, bits", "doc/bus_plan_bits.csv"),
         ("bus_plan_stations.csv", "-", "-", "bus plan, station positions", "doc/bus_plan_stations.csv"),
+        ("bus_plan_logic.csv", "-", "-", "bus plan, chain logic positions", "doc/bus_plan_logic.csv"),
         ("bus_plan_misses.csv", "-", "-", "bus plan, listed misses", "doc/bus_plan_misses.csv"),
         ("rtl-freeze-pins.csv", "-", "-", "pin order and die outline of the RTL freeze", "runs/rtl-freeze-pins.csv"),
         ("readback.txt", BOTH, "func", "read-back of the views against the database and its timing", "this run"),
