@@ -8,15 +8,24 @@ BUS_PLAN_ODB ?= $(firstword $(wildcard $(FLOW_DIR)/final/txc.odb $(FLOW_DIR)/rou
 # The clock tree is asked for on every database after placement.
 MEASURE_CLOCKS ?= $(if $(findstring /place/,$(OWN_CHECK_ODB)),0,1)
 
+# The output of the scan shift and the layout measurement is kept, headed by
+# the database it judged and ending in the check's exit status, since the
+# hand-off takes its figures from it.
+define keep_output
+	@mkdir -p $(OWN_CHECK_DIR)
+	@{ echo "database $(OWN_CHECK_ODB) $$(sha256sum < $(OWN_CHECK_ODB) | cut -d' ' -f1)"; $(2); echo "exit $$?"; } 2>&1 \
+	  | tee $(OWN_CHECK_DIR)/$(1); test "$$(tail -1 $(OWN_CHECK_DIR)/$(1))" = "exit 0"
+endef
+
 scan-shift-sim:
-	$(PYTHON_EXE) scripts/scan_shift_sim $(OWN_CHECK_ODB) $(OWN_CHECK_DIR)/scan_shift
+	$(call keep_output,scan_shift.txt,$(PYTHON_EXE) scripts/scan_shift_sim $(OWN_CHECK_ODB) $(OWN_CHECK_DIR)/scan_shift)
 
 four-state-sim:
 	$(PYTHON_EXE) scripts/four_state_sim $(FOUR_STATE_NETLIST) $(OWN_CHECK_DIR)/four_state
 
 measure-layout:
-	DATABASE=$(OWN_CHECK_ODB) CLOCKS=$(MEASURE_CLOCKS) SDC=$(FUNC_SDC) SPEF_DIR=$(OWN_CHECK_DIR)/measure \
-	openroad -exit -no_init -threads $(THREADS) scripts/measure_layout.tcl
+	$(call keep_output,measure_layout.txt,DATABASE=$(OWN_CHECK_ODB) CLOCKS=$(MEASURE_CLOCKS) SDC=$(FUNC_SDC) \
+	  SPEF_DIR=$(OWN_CHECK_DIR)/measure openroad -exit -no_init -threads $(THREADS) scripts/measure_layout.tcl)
 
 check-bus-plan:
 	DATABASE=$(BUS_PLAN_ODB) openroad -exit -no_init scripts/check_bus_plan.tcl
