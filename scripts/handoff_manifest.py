@@ -62,6 +62,8 @@ def catalogue(environment):
         ("rtl-freeze-pins.csv", "-", "-", "pin order and die outline of the RTL freeze", "runs/rtl-freeze-pins.csv"),
         ("readback.txt", BOTH, "func", "read-back of the views against the database and its timing", "this run"),
         ("margins.rst", BOTH, "func", "margins that the chip adds to the models, from the read-back", "this run"),
+        ("integration_figures.rst", BOTH, "func", "figures of the integration notes' tables, power at TT",
+         "this run, from sign-off's report, the own checks' output, the final report and this hand-off"),
         ("manifest.txt", "-", "-", "this list", "this run"),
     ]
     timed = "timed on %s/txc.odb with txc.spef" % final
@@ -77,6 +79,7 @@ def catalogue(environment):
         (r"readback/(?:view|wrapper)_constraints_(slow|fast)\.sdc", "func",
          "functional constraints without driving cells"),
         (r"readback/(?:database|netlist|netlist_physical)\.tsv", "-", "counts and ports, read-back data"),
+        (r"readback/figures_(slow|fast)\.tsv", "func", "paths between the clocks, SRAM paths and chain clocks"),
         (r"logs/.*\.log", "-", "session log"),
     ]
     return entries, patterns
