@@ -190,3 +190,15 @@ that gives the figure was not reached.
      - \-
      - release 1.1's layout
      - `handoff-models <handoff-models.rst>`_
+   * - h5-figures
+     - 1180aa4
+     - ``make measure-layout``, ``make scan-shift-sim`` and ``make handoff``
+       on release 1.1's build: read-back pass, integration notes' tables
+       written
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release 1.1's layout
+     - `handoff-figures <handoff-figures.rst>`_
