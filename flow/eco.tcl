@@ -52,7 +52,11 @@ hold_sram_inputs
 bus_keep_nets setup
 global_route -start_incremental
 # The margins cover the difference between this extraction and sign-off's.
+# Delay cells stay out of slew repair: taken as buffers, HB1xp67 cells left
+# two 90 um scan links at 391 and 394 ps against 320.
+set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 bus_keep_nets hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 bus_keep_nets setup
