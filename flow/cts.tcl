@@ -214,17 +214,37 @@ proc ungated_port {net} {
   return ""
 }
 
-proc choose_register_tap {taps pin_x pin_y target} {
+# The delay from the tap to the clock pins is a base, measured on the last
+# pass, plus 0.2 ps a um of distance from the tap.
+proc choose_register_tap {taps pin_x pin_y target base} {
   set best {}
   foreach tap $taps {
     lassign $tap tap_iterm arrival x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set error [expr {abs($arrival + 60.0 + 0.2 * [ord::dbu_to_microns $distance] - $target)}]
+    set error [expr {abs($arrival + $base + 0.2 * [ord::dbu_to_microns $distance] - $target)}]
     if {![llength $best] || $error < [lindex $best 3]} {
       set best [list $tap_iterm $arrival $distance $error]
     }
   }
   return [lrange $best 0 2]
+}
+
+# A far register group's buffer is fed through a driver beside its tap, so
+# that the long wire loads the driver and not the tap's net. In run
+# bus-plan-6 the output valid register's 219 um wire on a first-level
+# register tree net delayed the 1,604 registers under it by about 20 ps,
+# and the clk port registers spread to 38.1 ps from their mean.
+set driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+proc clock_driver {buffer index} {
+  global block driver_master
+  set driver [odb::dbInst_create $block $driver_master clock_driver_$index]
+  set net [odb::dbNet_create $block clock_driver_net_$index]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  [$buffer findITerm A] connect $net
+  $driver setLocation {*}[$buffer getLocation]
+  $driver setPlacementStatus PLACED
+  return $driver
 }
 
 set register_target [mean_arrival clk]
@@ -289,7 +309,8 @@ foreach group $groups {
   if {$port eq "axi_clk"} {
     [$buffer findITerm A] connect $leaf
   } else {
-    lappend sram_buffers [list [lindex $members 0] $buffer $centre_x $centre_y 0.0 $register_target register]
+    set driver [clock_driver $buffer $index]
+    lappend sram_buffers [list [lindex $members 0] $driver $centre_x $centre_y 85.0 $register_target register]
   }
   incr index
 }
@@ -303,7 +324,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$kind eq "sram"} {
       set choice [choose_tap $taps $pin_x $pin_y [expr {$target - $offset}] $tap_reach]
     } else {
-      set choice [choose_register_tap $taps $pin_x $pin_y $target]
+      set choice [choose_register_tap $taps $pin_x $pin_y $target $offset]
     }
     if {$choice eq ""} {
       utl::error FLW 61 "no clk tree buffer arrives early enough for [[$iterm getInst] getName]"
@@ -314,6 +335,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
       $input disconnect
     }
     $input connect [$tap_iterm getNet]
+    if {$kind ne "sram"} {
+      $buffer setLocation {*}[[$tap_iterm getInst] getLocation]
+    }
     lappend updated [list $iterm $buffer $pin_x $pin_y $offset $target $kind $tap_iterm $tap_arrival $distance]
   }
   estimate_parasitics -placement
@@ -322,6 +346,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
     lassign $entry iterm buffer pin_x pin_y offset target kind tap_iterm tap_arrival distance
     set arrival [pin_arrival $iterm]
     set offset [expr {$arrival - $tap_arrival}]
+    if {$kind ne "sram"} {
+      set offset [expr {$offset - 0.2 * [ord::dbu_to_microns $distance]}]
+    }
     lappend sram_buffers [list $iterm $buffer $pin_x $pin_y $offset $target $kind]
     lappend tap_lines [format "%-44s tap %-28s %6.1f ps %5.1f um, clock pin %6.1f ps" [[$iterm getInst] getName] \
       [[$tap_iterm getInst] getName] $tap_arrival [ord::dbu_to_microns $distance] $arrival]

@@ -60,7 +60,7 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 bus_keep_nets hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 bus_keep_nets setup
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 10
 
 # New and resized cells are legalized; the others stay where they are.
 set unchanged {}

@@ -92,11 +92,13 @@ report_corner_slack $report_file
 # Margins cover the difference between the global routes and the extracted
 # detailed ones. In the first whole sign-off run, repair without a slew
 # margin left 8 pins up to 3.7% over the 320 ps slew limit, and a 5 ps hold
-# margin left 1.6 ps of hold slack at FF after extraction.
+# margin left 1.6 ps of hold slack at FF after extraction. The worst setup
+# path of runs bus-plan-5 and bus-plan-6 moved by -10 and +16 ps from global
+# route to extraction, so setup is repaired to 25 ps.
 hold_sram_inputs
 bus_keep_nets setup
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 25
 bus_keep_nets hold
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 bus_keep_nets setup

@@ -361,6 +361,16 @@ proc place_stations {} {
         if {[station_find $name] eq "NULL"} continue
         station_place $name $x [expr {$core_top - 3.0 - 0.27 * ($bit + 0.5)}]
       }
+
+      # The event register stands at the top of its counter's column, where
+      # the carry starts. Left to the placer, one stood 72 um away near its
+      # event's source, and its output wire's routing moved the counter's
+      # setup slack by 26 ps between two runs of one placement.
+      for {set bit 0} {$bit < 2} {incr bit} {
+        set name "$unit.increment_q\[[expr {2 * $counter + $bit}]\]_reg"
+        if {[station_find $name] eq "NULL"} continue
+        station_place $name $x [expr {$core_top - 3.0 + 0.27 * (1.5 + $bit)}]
+      }
       incr index
     }
   }
