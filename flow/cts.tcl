@@ -247,13 +247,35 @@ proc clock_driver {buffer index} {
   return $driver
 }
 
+# A register behind a wire repeater of repair_clock_nets counts its distance
+# from the tree buffer ahead of the repeater. In run bus-plan-9 two port
+# registers at the north-east corner hung on such a repeater, escaped the
+# search and clocked 68.6 ps after the mean.
+proc tree_net {net} {
+  for {set step 0} {$step < 4 && ![string match clknet_* [$net getName]]} {incr step} {
+    set ahead NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set ahead [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$ahead eq "NULL"} {
+      break
+    }
+    set net $ahead
+  }
+  return $net
+}
+
 set register_target [mean_arrival clk]
 set far_registers {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set iterm [$inst findITerm CLK]
   set net [$iterm getNet]
-  if {$net eq "NULL" || ![string match clknet_* [$net getName]]} continue
+  if {$net eq "NULL"} continue
+  set net [tree_net $net]
+  if {![string match clknet_* [$net getName]]} continue
   set port [ungated_port $net]
   if {$port ni {clk axi_clk}} continue
   foreach driver [$net getITerms] {
@@ -288,6 +310,7 @@ foreach entry [lsort -integer -index 0 $far_registers] {
 # injection handshake stood in the band's centre channel, 76 and 82 um from
 # their leaf, and read 75 ps of clock slew at TT against 60 ps.
 set far_count 0
+set former_leaves {}
 foreach group $groups {
   lassign $group seed_x seed_y members port
   set xs [lmap member $members { lindex [$member getAvgXY] 1 }]
@@ -300,6 +323,7 @@ foreach group $groups {
   [$buffer findITerm Y] connect $net
   set leaf [[lindex $members 0] getNet]
   foreach member $members {
+    dict set former_leaves [$member getNet] 1
     $member disconnect
     $member connect $net
     incr far_count
@@ -315,6 +339,29 @@ foreach group $groups {
   incr index
 }
 utl::info FLW 65 "$far_count registers far from their leaf moved to [llength $groups] buffers of their own"
+
+# wire repeaters left without a load
+set removed 0
+foreach net [dict keys $former_leaves] {
+  while {$net ne "NULL" && ![string match clknet_* [$net getName]]} {
+    set loads 0
+    set repeater NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set repeater [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $repeater eq "NULL" || ![string match BUF* [[$repeater getMaster] getName]]} break
+    set ahead [[$repeater findITerm A] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+    incr removed
+    set net $ahead
+  }
+}
+utl::info FLW 67 "$removed clock wire repeaters without a load removed"
 
 for {set pass 0} {$pass < 3} {incr pass} {
   set tap_lines {}
