@@ -214,6 +214,24 @@ if {[llength $changed] > 0 || $removed_cells > 0} {
     free_nets_around [list $inst] [ord::microns_to_dbu 2.0]
   }
   set violations [detailed_route_num_drvs]
+
+  # Violations that the incremental router leaves are routed once more from
+  # the guides with every signal wire destroyed. After a pin without access
+  # in a trial run, 60 iterations kept 420 markers.
+  if {$violations > 0} {
+    set channel [open $report_file a]
+    puts $channel "detailed route: $violations violations left; every signal net routed again from its guides"
+    close $channel
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    if {[catch {detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      utl::error FLW 104 "detailed route from the guides failed after the ECO: $message"
+    }
+    set violations [detailed_route_num_drvs]
+  }
 }
 global_connect
 check_supplies
