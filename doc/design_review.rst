@@ -7,7 +7,8 @@ Rows R1 to R12 are the faults found then; rows R13 to R17 are faults found by a
 second reading of the plan and the requirements, which the specification now
 settles. Rows R18 to R22 are faults found in the signed-off design of commit
 591b727, closed in run closure-1 or listed as open. Rows R24 to R29 are faults found
-in release 1.1 (commit f19d0ad, run release-1.1). Every row names the testbench run (``+test=NAME``) or the flow run
+in release 1.1 (commit f19d0ad, run release-1.1), closed or listed in
+release 1.2. Every row names the testbench run (``+test=NAME``) or the flow run
 that covers it. A row whose cover is a sign-off check that has not yet run is
 marked open.
 
@@ -242,9 +243,12 @@ marked open.
        placed up to 14 um east of the station while the mode registers stand
        west of it (mean +136% and +140%, longest bit +93% and +126%).
      - serious
-     - The plan states where the logic of these chains goes and plans each
-       bit's length through it.
-     - open
+     - The logic on these chains is placed by script after the stations
+       and stays fixed, and each bit's length is planned leg by leg through
+       it (*Bastidon-TXC bus plan*, section Logic inside segments).
+     - bus plan check on the final database of run release-1.2 (record
+       *Bus plan, second attempt*): request and level within 10% but the
+       longest level bit of port 1 (+10.5%), listed
    * - R25
      - 1 entry bit of port 0 and 4 of port 1, and 27 and 28 of the 272 read
        bits, leave M5 to M7 over part of the SRAM row and run on M2 to M4 in
@@ -255,17 +259,19 @@ marked open.
        nets (``set_nets_to_route`` with incremental global routing) and
        reads and writes global route segments.
      - serious
-     - Every entry and read bit is held on M5 to M7 over the SRAM row by one
-       of these means in the routing stage.
-     - open
+     - After global routing the entry and read nets are rebuilt and routed
+       again on M5 to M7 alone in an incremental window; the other means
+       were tried and recorded.
+     - bus plan check, run release-1.2: every read bit on M5 to M7; 2 entry
+       bits a port leave them at a hold cell in a column channel, listed
    * - R26
      - The longest descrambled bit of port 0 routes 36.37 um against
        31.98 um planned (+13.7%): its XOR gates stand west of both of its
        registers, outside the box of its ends that the plan assumes.
      - moderate
-     - The XOR gates are held inside the box of their ends, or the bit's
-       length is planned through them.
-     - open
+     - The XOR gates are placed by script inside the box of their ends
+       and the bit's length is planned through them.
+     - bus plan check, run release-1.2: longest bit -0.1% and +1.2%
    * - R27
      - Ten figures of the short segments at the pins, planned at 2.7 to
        6.9 um, miss by 10% to 79%, because pin access takes a fixed length
@@ -275,7 +281,10 @@ marked open.
      - A pin-access term derived from nets that the plan does not hold (the
        north edge's AXI and scan pins to their registers), never from the
        nets it is checked on; figures that still miss stay listed.
-     - open
+     - the AXI and scan chains routed 0.72 um over their distance (run
+       release-1.1, ``scripts/pin_access.tcl``), a term that would put the
+       client pins' means 24% under plan, so none is added; the 10 figures
+       stay listed (run release-1.2)
    * - R28
      - Setup at SS fell from +32.9 ps (run bus-plan-5) to +6.3 ps after commit
        0622df3, which changed only the clock tree of far registers. The worst
@@ -283,9 +292,13 @@ marked open.
        ``count_q[31]``, and the cause was not traced. Port skew on ``clk``
        rose from 16.1 ps (release 1.0) to 38.1 ps, against a bound of 50 ps.
      - serious
-     - Trace both to their causes from the launch and capture clock arrivals
-       and the repairs, and fix each there.
-     - open
+     - Traced to the routing of an event register's 72 um output wire on a
+       path without reconvergence credit, and to one far register's wire
+       loading a first-level tree net (record *Setup margin and port skew
+       of release 1.1*). Event registers placed beside their counters, far
+       register buffers fed through a driver, registers behind clock wire
+       repeaters found, setup repaired with margin.
+     - sign-off of run release-1.2 (record *Release 1.2*)
    * - R29
      - The hand-off Liberty models give only the late clock-to-output, up to
        47.7 ps later than the block's earliest at SS on the AXI outputs, so a
@@ -295,5 +308,6 @@ marked open.
      - serious
      - Models at SS and FF with early and late arcs, read back against the
        block's own timing, and the integration figures measured again on
-       the release layout.
-     - open
+       the release layout by ``make handoff``.
+     - hand-off read-back of run release-1.2; records *Early and late
+       timing models* and *Release 1.2*
