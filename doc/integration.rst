@@ -9,12 +9,12 @@ edge. Port and register behaviour is given in *Bastidon-TXC interface*, and the
 design behind it in *Bastidon-TXC specification*.
 
 Figures that a new run of the block can change are kept in the tables below,
-each named with the run that gave it. The margins to add to the models are
-those of release 1.1's layout with its early and late models (run
-h1-early-late, record *Early and late timing models*); the other
-tables are still those of run closure-1 (record *Closure on the frozen
-outline*), release 1.0's layout, and were not measured again. SS is 0.63 V and 100 C, TT 0.7 V
-and 25 C, FF 0.77 V and 0 C.
+each named with the run that gave it. The clock, power, scan chain, SRAM
+slack and margin tables are those of release 1.2's layout (run release-1.2,
+record *Release 1.2*), written by ``make handoff`` into
+``build/handoff/integration_figures.rst``. The power pins and the keep-out
+from the die edge are given as run closure-1 left them and were not measured
+again. SS is 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C.
 
 Outline and placement
 ---------------------
@@ -168,7 +168,7 @@ Sign-off holds every port register within 50 ps (``clk``) or 100 ps
 Sign-off drives every input, the two clock pins included, from the BUFx4 of
 the port budgets (see Port timing), and it takes the two clocks as aligned at
 the inputs of those drivers, not at the pins. Into the large ``clk`` pin the
-driver takes about 25 ps at SS, and into ``axi_clk`` about 1 ps (driver rows
+driver takes about 21 ps at SS, and into ``axi_clk`` under 2 ps (driver rows
 of the table), so in the timed case ``axi_clk`` reaches its pin first. Every
 timed clock figure of the table counts from the drivers' inputs. From the
 pins, the insertion delay of each clock is about its mean arrival less its
@@ -184,28 +184,28 @@ the derates and from the pins. For ``clk`` their midpoint lies well away from th
 the port registers. Set the pins' insertion delay explicitly rather than
 balancing by those values.
 
-Clock figures of run closure-1, in ps unless marked:
+Clock figures of run release-1.2, in ps unless marked:
 
-==========================================================  ====================  ====================
-figure                                                      SS                    FF
-==========================================================  ====================  ====================
-``clk`` mean arrival at the port registers                  279.0                 168.7
-``axi_clk`` mean arrival at the port registers              273.7                 162.1
-``clk`` port registers, largest distance from the mean      16.1                  12.5
-``axi_clk`` port registers, largest distance from the mean  15.5                  10.2
-``clk`` all registers, least, mean and most                 280.0, 298.8, 320.0   165.5, 180.5, 195.1
-``axi_clk`` all registers, least, mean and most             271.7, 293.6, 312.8   159.4, 173.4, 186.1
-``clk`` at the SRAM clock pins (early tap), least           127.6                 71.8
-Liberty clock tree path of ``clk``, min and max (rise)      104.1, 274.1          64.8, 174.9
-Liberty clock tree path of ``axi_clk``, min and max (rise)  242.4, 293.2          143.6, 174.8
-BUFx4 driver into the ``clk`` pin                           25.3                  12.3
-BUFx4 driver into the ``axi_clk`` pin                       1.4                   0.7
-``axi_clk`` later than ``clk``, at most                     90.7                  47.8
-``axi_clk`` earlier than ``clk``, at most                   70.8                  23.2
-setup slack between the domains, worst                      174.7                 556.0
-``clk`` pin capacitance (fF)                                17.3                  17.8
-largest other input capacitance (fF)                        1.4                   1.6
-==========================================================  ====================  ====================
+==========================================================  ===================  ===================
+figure                                                      SS                   FF
+==========================================================  ===================  ===================
+``clk`` mean arrival at the port registers                  274.3                166.8
+``axi_clk`` mean arrival at the port registers              279.9                166.7
+``clk`` port registers, largest distance from the mean      32.3                 19.2
+``axi_clk`` port registers, largest distance from the mean  23.2                 13.2
+``clk`` all registers, least, mean and most                 252.3, 293.9, 335.6  152.7, 178.4, 205.0
+``axi_clk`` all registers, least, mean and most             270.4, 300.6, 343.7  159.4, 178.5, 207.0
+``clk`` at the SRAM clock pins (early tap), least           122.1                69.8
+Liberty clock tree path of ``clk``, min and max (rise)      103.9, 294.4         64.5, 186.2
+Liberty clock tree path of ``axi_clk``, min and max (rise)  241.4, 322.4         143.6, 194.6
+BUFx4 driver into the ``clk`` pin                           21.1                 10.3
+BUFx4 driver into the ``axi_clk`` pin                       1.6                  0.8
+``axi_clk`` later than ``clk``, at most                     76.4                 26.6
+``axi_clk`` earlier than ``clk``, at most                   74.1                 25.6
+setup slack between the domains, worst                      125.9                531.4
+``clk`` pin capacitance (fF)                                14.2                 14.6
+largest other input capacitance (fF)                        1.1                  1.2
+==========================================================  ===================  ===================
 
 The mean arrivals and the distances from the mean are sign-off's, and the
 port budgets use them. The all-register figures are the layout measurement of
@@ -218,8 +218,8 @@ are the worst hold slack of the register paths from ``clk`` to ``axi_clk`` and
 from ``axi_clk`` to ``clk``, and the setup row is the worst of both
 directions, all timed on the final database and its SPEF with the functional
 constraints. They already include the 8 ps hold and 30 ps setup uncertainty.
-The ``clk`` pin drives two BUFx12 inputs near the middle of the die directly,
-and 15.0 fF of its capacitance is the wire to them.
+The ``clk`` pin drives the first buffers of the register and gate trees
+directly, and most of its capacitance is the wire to them.
 
 Port timing
 -----------
@@ -321,8 +321,7 @@ The models still leave out the following, and the chip must make up for each.
   no arc and no capacitance, not as supply pins. The chip netlist must
   connect them to its supply nets and never to a signal.
 
-Margins of the release-1.1 layout, run h1-early-late, in ps, from the
-read-back of ``make handoff``, which writes them to
+Margins of run release-1.2, in ps, from the read-back of ``make handoff``, which writes them to
 ``build/handoff/margins.rst``. Each figure is the block timed with its
 derates against the model, the worst of its group. A late margin adds to the
 late model's setup values, clock-to-output and maximum clock tree path. An
@@ -334,15 +333,15 @@ request row is the group's input figure.
 ===========================================  =======  =======  ========  ========
 ports                                        late SS  late FF  early SS  early FF
 ===========================================  =======  =======  ========  ========
-client inputs ``c0_ c1_``                    23.7     13.6     23.9      13.7
-mapper requests ``m0_req m1_req``            22.2     13.1     22.0      13.0
-AXI inputs ``s_axi_``                        29.3     16.8     25.0      14.0
-``rst_n`` and ``axi_rst_n``                  21.4     12.3     21.6      12.4
-``scan_in``                                  26.1     15.3     26.2      15.4
-mapper outputs                               18.3     11.3     17.4      10.6
-AXI outputs                                  22.0     12.8     20.5      11.6
-``scan_out``                                 27.2     15.4     26.2      14.6
-clock tree paths of ``clk`` and ``axi_clk``  17.7     9.9      12.5      7.0
+client inputs ``c0_ c1_``                    21.5     12.5     21.7      12.6
+mapper requests ``m0_req m1_req``            21.7     12.8     21.6      12.8
+AXI inputs ``s_axi_``                        25.1     14.1     25.0      13.8
+``rst_n`` and ``axi_rst_n``                  22.0     12.3     22.1      12.5
+``scan_in``                                  21.9     12.9     22.6      13.2
+mapper outputs                               18.6     11.2     17.3      10.3
+AXI outputs                                  22.2     12.6     21.1      11.7
+``scan_out``                                 26.8     16.4     25.6      15.5
+clock tree paths of ``clk`` and ``axi_clk``  18.0     10.2     13.0      7.5
 ===========================================  =======  =======  ========  ========
 
 The early margins of the outputs are the derates of the block's earliest
@@ -364,21 +363,21 @@ Because the drop in the chip's grid and the drop in the block add, the chip's
 grid may drop no more than the share that the block leaves, measured at the
 worst of each instance's M9 pins with all three instances drawing current.
 
-Power and IR drop of one instance, run closure-1:
+Power and IR drop of one instance, run release-1.2:
 
-=====================================  ==============================================
-figure                                 value
-=====================================  ==============================================
-power at TT, functional workload       68.5 mW
-of which the 16 SRAMs                  45.9 mW (2.83 to 2.90 mW each)
-current at 0.7 V                       98 mA
-``VDD`` drop in the block              1.55% (10.9 mV), at the SRAM of port 0,
-                                       column 3
-``VSS`` rise in the block              1.20% (8.4 mV), at the SRAM of port 0,
-                                       column 4
-left to the chip's grid on ``VDD``     1.45% (10.1 mV)
-left to the chip's grid on ``VSS``     1.80% (12.6 mV)
-=====================================  ==============================================
+==================================  =======================================
+figure                              value
+==================================  =======================================
+power at TT, functional workload    69.7 mW
+of which the 16 SRAMs               45.6 mW (2.83 to 2.88 mW each)
+current at 0.7 V                    100 mA
+``VDD`` drop in the block           1.48% (10.3 mV), at the SRAM of port 0,
+                                    column 3
+``VSS`` rise in the block           1.19% (8.3 mV), at the SRAM of port 0,
+                                    column 0
+left to the chip's grid on ``VDD``  1.52% (10.7 mV)
+left to the chip's grid on ``VSS``  1.81% (12.7 mV)
+==================================  =======================================
 
 Resets
 ------
@@ -407,16 +406,16 @@ its scan input, and the functional timing and the equivalence checks were made
 with it low. Shift runs at 100 MHz with ``scan_en`` high. Capture runs with
 ``scan_en`` low, on the functional paths.
 
-Chains of run closure-1, as traced and shifted on the final database:
+Chains of run release-1.2, as traced and shifted on the final database:
 
-=========  ===========  ==========  =========
-chains     clock        flops each  inverting
-=========  ===========  ==========  =========
-0 to 7     ``clk``      237         yes
-8 to 22    ``clk``      236         no
-23 to 25   ``axi_clk``  242         no
-26 to 31   ``axi_clk``  241         yes
-=========  ===========  ==========  =========
+========  ===========  ==========  =========
+chains    clock        flops each  inverting
+========  ===========  ==========  =========
+0 to 7    ``clk``      237         yes
+8 to 22   ``clk``      236         no
+23 to 25  ``axi_clk``  242         no
+26 to 31  ``axi_clk``  241         yes
+========  ===========  ==========  =========
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The 7,608 flops take 242
 shift cycles per load, 2.42 us at 100 MHz, and the three instances give the
@@ -464,9 +463,10 @@ SRAM timing
   estimate. Every SRAM input keeps at least 25 ps of hold slack beyond the
   view at SS and at FF (*Bastidon-TXC specification*, section Sizes and
   margins), because the view gives no hold figure for either corner. In run
-  closure-1 the block's worst hold path touches no SRAM. It is a scan input
-  at FF, +5.1 ps, from ``u_port0.g_column[0].u_write.write_data_q[19]_reg``
-  to ``u_port0.u_compactor.entry_blk_q[26]_reg/SI``.
+  release-1.2 the block's worst hold path touches no SRAM. It is a scan
+  input at FF, +7.5 ps, from
+  ``u_port0.u_read.station2_parity_error_q[3]_reg`` to
+  ``u_port0.u_read.station1_data_q[123]_reg/SI``.
 
 Power
   The SRAMs' power is what their Liberty states, and the activity comes from
@@ -490,16 +490,16 @@ Antennas and parasitics
   The kit has no antenna rules, so no antenna check was made. One set of RC
   rules serves both corners, so the fast corner's wires are the slow corner's.
 
-Slack on the SRAM paths of run closure-1, in ps, timed on the final
+Slack on the SRAM paths of run release-1.2, in ps, timed on the final
 database and its SPEF with the functional constraints. The hold slack into
 an SRAM is counted against the view alone, so the 25 ps margin is part of
 it.
 
-======================  ======  ======
-path                    SS      FF
-======================  ======  ======
-setup into an SRAM      210.8   505.0
-hold into an SRAM       97.2    31.5
-setup out of an SRAM    601.6   661.5
-hold out of an SRAM     47.8    99.8
-======================  ======  ======
+====================  =====  =====
+path                  SS     FF
+====================  =====  =====
+setup into an SRAM    151.9  523.2
+hold into an SRAM     99.4   34.4
+setup out of an SRAM  602.1  671.6
+hold out of an SRAM   65.8   106.3
+====================  =====  =====
