@@ -179,8 +179,75 @@ that gives the figure was not reached.
      - 0 router; DRC 0 on 51 windows; 176 of 253 over seeds 1 to 12
      - 37,597 placed cells, 54.7%
      - `release-1.1 <release-1.1.rst>`_
+   * - bus-plan-7
+     - 567c3be
+     - logic inside three segments placed by script, released after global
+       placement; stopped in the ECO
+     - +72.2 (placement)
+     - 0
+     - \-
+     - 0
+     - 0 router
+     - \-
+     - `bus-plan-2 <bus-plan-2.rst>`_
+   * - bus-plan-8
+     - 6d417cc
+     - chain logic fixed through the flow; GDS
+     - +59.1 (flow)
+     - 0
+     - +20.7 SS, +6.0 FF (flow)
+     - 0
+     - 0 router
+     - \-
+     - `bus-plan-2 <bus-plan-2.rst>`_
+   * - h4-layers
+     - 14568e6
+     - ways of holding the band's buses on M5 to M7, on release 1.1's clock
+       tree database (4 threads); route, ECO and GDS with the chosen one
+     - +21.5 (flow)
+     - 0
+     - +6.6 SS, +6.2 FF (flow)
+     - 0
+     - 0 router
+     - release 1.1's placement
+     - `bus-plan-2 <bus-plan-2.rst>`_
+   * - h2-cts
+     - 25d1bda, trial edits of ``flow/cts.tcl``
+     - trace of release 1.1's setup drop and port skew; clock tree trial with
+       drivers and counter gates on the register tree (4 threads), to
+       extraction
+     - +42.7 (extracted)
+     - 0
+     - +4.5 FF before the ECO
+     - 0
+     - 0 router
+     - release 1.1's placement
+     - `setup-trace <setup-trace.rst>`_
+   * - bus-plan-9
+     - 519312e
+     - counter event registers beside their counters, far register clock
+       drivers, setup margins; GDS; routed again with the band's nets on M5
+       to M7, whose ECO stopped with 420 violations
+     - +45.6 (flow)
+     - 0
+     - +5.8 SS, +5.5 FF (flow)
+     - 0
+     - 0; 420 after the second ECO
+     - \-
+     - `bus-plan-2 <bus-plan-2.rst>`_
+   * - bus-plan-10
+     - 8d485e7
+     - every change; GDS and sign-off with ``--record``: SIGNOFF PASS; bus
+       plan check 13 listed misses
+     - +47.9
+     - 0
+     - +8.4 SS, +7.5 FF (sign-off)
+     - 0
+     - 0 router; DRC 0 on 51 of 253 windows
+     - 430,412 um of wire, 37,648 placed cells
+     - `bus-plan-2 <bus-plan-2.rst>`_
    * - h1-early-late
-     - 84aa62f
+     - 3d18d3d
      - ``make views`` and ``make handoff`` on release 1.1's build: early and
        late Liberty models at SS and FF, read-back pass, margins written
      - \-

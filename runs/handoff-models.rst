@@ -36,7 +36,7 @@ therefore the session's first timing.
 Fix
 ---
 
-Commit 6d85e19 writes two models a corner, each corner still in a session of
+Commit a5c5d29 writes two models a corner, each corner still in a session of
 its own. ``txc_CORNER_late.lib`` is ``write_timing_model``'s, identical to
 release 1.1's ``txc_CORNER.lib`` apart from the library name.
 ``txc_CORNER_early.lib`` is the same file with each of the 1,234
@@ -44,13 +44,13 @@ clock-to-output tables (617 outputs, rise and fall) moved by the output's
 earliest less its latest arrival, timed after the model in the same session
 without derates, with the SPEF read again, at the constraints' load. A chip
 reads them with ``read_liberty -min`` and ``-max``. The read-back does the
-same and holds each model to the block. Commit b9ff344 makes it also write
+same and holds each model to the block. Commit d01abba makes it also write
 the margins of the integration notes to ``build/handoff/margins.rst``.
 
 Run h1-early-late
 -----------------
 
-On a copy of release 1.1's build, at commit 84aa62f: ``make views THREADS=4`` redid only the two views sessions (43 s and
+On a copy of release 1.1's build, at commit 3d18d3d: ``make views THREADS=4`` redid only the two views sessions (43 s and
 38 s), and ``make handoff THREADS=4 RUN=h1-early-late`` took 326 s and wrote
 52 files (49 before: two models became four, and ``margins.rst`` was added).
 GDS, netlists, SPEF, LEF and timing reports have the hashes of release 1.1's
@@ -73,8 +73,8 @@ hand-off. The read-back at SS::
 At FF every group is within 0.30 ps likewise, and the last line reads
 ``readback: pass``. The early model's worst difference equals the late
 model's (0.29 ps at ``m0_blk[169]``), which it inherits from the late model's
-load table at 4 fF. The same two commands at b9ff344, before the
-comment change of 84aa62f, gave byte-identical models and the same figures.
+load table at 4 fF. The same two commands at d01abba, before the
+comment change of 3d18d3d, gave byte-identical models and the same figures.
 
 Clock to output of the models at the constraints' load, in ps:
 
@@ -116,7 +116,7 @@ The read-back on a model without early arcs
 
 On a copy of run h1-early-late's hand-off, every clock-to-output timing group
 was taken out of ``txc_slow_early.lib`` and the slow read-back and the
-comparison were run again, from the checkout at 84aa62f::
+comparison were run again, from the checkout at 3d18d3d::
 
   cp -a build/handoff /tmp/handoff-no-early
   awk '/^      timing\(\) \{$/ {group = $0; open = 1; next} open {group = group "\n" $0; if ($0 == "      }") {if (group !~ /timing_type : rising_edge;/) print group; open = 0}; next} {print}' build/handoff/txc_slow_early.lib > /tmp/handoff-no-early/txc_slow_early.lib
