@@ -246,6 +246,18 @@ that gives the figure was not reached.
      - 0 router; DRC 0 on 51 of 253 windows
      - 430,412 um of wire, 37,648 placed cells
      - `bus-plan-2 <bus-plan-2.rst>`_
+   * - release-1.2
+     - 6f61e4a
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean clone
+       and ``make handoff``: SIGNOFF PASS, own checks pass with 13 listed
+       bus plan misses, read-back pass; DRC seeds 2 to 12 on the same layout
+     - +47.9
+     - 0
+     - +8.4 SS, +7.5 FF
+     - 0
+     - 0 router; DRC 0 on 51 windows; 180 of 253 over seeds 1 to 12
+     - 37,648 placed cells, 56%
+     - `release-1.2 <release-1.2.rst>`_
    * - h1-early-late
      - 3d18d3d
      - ``make views`` and ``make handoff`` on release 1.1's build: early and
