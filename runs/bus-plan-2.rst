@@ -55,15 +55,15 @@ Run h4-layers tried the means of holding the entry and read bits on M5 to M7
 on release 1.1's clock tree database, judged on the global routes (bits
 short of their planned crossing, entry and read, ports 0 / 1):
 
-=======================================================  ==========  ==========  =========
-method                                                   entry       read        overflow
-=======================================================  ==========  ==========  =========
-none (release 1.1)                                       1 / 4       28 / 28     0
-M2 and M4 taken out of strips beside the rows            0 / 1 best  0 / 2 best  0
-``set_nets_to_route`` on M5 to M7, then the rest         1 / 4       28 / 28     0
-bus routes read back with ``read_global_route_segments``  0 / 0       0 / 0       435, unseen
-nets rebuilt in an incremental window on M5 to M7        0 / 0       0 / 0       0
-=======================================================  ==========  ==========  =========
+==========================================================  ==========  ==========  =========
+method                                                      entry       read        overflow
+==========================================================  ==========  ==========  =========
+none (release 1.1)                                          1 / 4       28 / 28     0
+M2 and M4 taken out of strips beside the rows               0 / 1 best  0 / 2 best  0
+``set_nets_to_route`` on M5 to M7, then the rest            1 / 4       28 / 28     0
+bus routes read back with ``read_global_route_segments``    0 / 0       0 / 0       435, unseen
+nets rebuilt in an incremental window on M5 to M7           0 / 0       0 / 0       0
+==========================================================  ==========  ==========  =========
 
 A region adjustment leaves a region's first and last GCell rows at one
 track whatever the adjustment, so the strips only moved the detours outward.
@@ -125,7 +125,8 @@ Planned against routed
 ----------------------
 
 Mean and longest bit, planned / routed in um, on the final databases of run
-release-1.1 and run bus-plan-10, from ``make measure-bus-plan``
+release-1.1 and run bus-plan-10 (whose final database the release run of
+release 1.2 rebuilt byte for byte, record *Release 1.2*), from ``make measure-bus-plan``
 (``runs/bus-plan/release-1.1_measured.csv`` and
 ``runs/bus-plan/bus-plan-10_measured.csv``). The plan of the request, level
 and descrambler segments changed between the two.
