@@ -8,7 +8,8 @@ second reading of the plan and the requirements, which the specification now
 settles. Rows R18 to R22 are faults found in the signed-off design of commit
 591b727, closed in run closure-1 or listed as open. Rows R24 to R29 are faults found
 in release 1.1 (commit f19d0ad, run release-1.1), closed or listed in
-release 1.2. Every row names the testbench run (``+test=NAME``) or the flow run
+release 1.2. Rows R30 to R32 are the bus plan misses that release 1.2
+(commit 6f61e4a, run release-1.2) still lists, one row a class. Every row names the testbench run (``+test=NAME``) or the flow run
 that covers it. A row whose cover is a sign-off check that has not yet run is
 marked open.
 
@@ -311,3 +312,35 @@ marked open.
        the release layout by ``make handoff``.
      - hand-off read-back of run release-1.2; records *Early and late
        timing models* and *Release 1.2*
+   * - R30
+     - The ten short pin-segment figures miss by up to +128%: the longest
+       client bit of port 1 routes 8.44 um against 3.70 um planned, the
+       request pins +71.6% and +51.5%, the longest output bits +48.6% and
+       +45.5%. ``buffer_ports`` inserts the port buffers after global
+       placement and the legalizer puts them, and the hold cells in front of
+       them, up to 1.7 um (six rows) off the pin, so the bit runs up and down between
+       pin, delay cells, buffer and register. The plan has no position for
+       the buffer.
+     - moderate
+     - open
+     - bus plan check, run release-1.2 (record *Bus plan, second attempt*)
+   * - R31
+     - Two entry bits a port to column 5 leave M5 to M7 over the SRAMs.
+       Hold repair put delay cells on 40 entry bits to column 5 (and as
+       many to columns 4 and 6), and the legalizer put them in column 2's
+       channel at x 114.5 um, 44 um short of their loads. The clocks of
+       columns 4 to 6 pass one more tree delay buffer ahead of their gates
+       than column 7's, so their write registers capture 19 to 33 ps after
+       the entry station launches at FF.
+     - moderate
+     - open
+     - bus plan check, run release-1.2
+   * - R32
+     - The longest level bit of port 1 routes 37.98 um against 34.36 um
+       planned (+10.5%). Its first leg, from the level station register to
+       the first comparison cell, routes 7.57 um against 5.79 um: the same
+       output drives a scan link to port 0's level station 4 um north, and
+       the route to the comparison cell branches off that link.
+     - minor
+     - open
+     - bus plan check, run release-1.2
