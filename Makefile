@@ -117,7 +117,7 @@ $(FLOW_DIR)/place/placement.png: $(FLOW_DIR)/place/txc.odb
 place: $(FLOW_DIR)/place/txc.odb $(FLOW_DIR)/place/placement.png
 
 # clock trees and repair at both corners
-OPENROAD_CORNERS := $(OPENROAD_COMMON) flow/corners.tcl flow/bus_chains.tcl $(BUS_PLAN_FILES)
+OPENROAD_CORNERS := $(OPENROAD_COMMON) flow/corners.tcl flow/bus_chains.tcl flow/stations.tcl $(BUS_PLAN_FILES)
 $(FLOW_DIR)/cts/inputs.sha256: $(FLOW_DIR)/place/txc.odb FORCE
 	$(call content_stamp,$< flow/cts.tcl $(OPENROAD_CORNERS),\
 	  $(VT_LIST) $(MACRO_HALO) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SRAM_HOLD_MARGIN))

@@ -6,12 +6,12 @@ requirements, working concrete cases through it and recomputing its budgets.
 Rows R1 to R12 are the faults found then; rows R13 to R17 are faults found by a
 second reading of the plan and the requirements, which the specification now
 settles. Rows R18 to R22 are faults found in the signed-off design of commit
-591b727, closed in run closure-1 or listed as open. Rows R24 to R29 are faults found
-in release 1.1 (commit f19d0ad, run release-1.1), closed or listed in
-release 1.2. Rows R30 to R32 are the bus plan misses that release 1.2
-(commit 6f61e4a, run release-1.2) still lists, one row a class. Every row names the testbench run (``+test=NAME``) or the flow run
-that covers it. A row whose cover is a sign-off check that has not yet run is
-marked open.
+591b727, closed in run closure-1 or listed as open. Rows R24 to R29 are faults
+found in release 1.1 (commit f19d0ad, run release-1.1), closed or listed in
+release 1.2. Rows R30 to R32 are the bus plan misses that release 1.2 (commit
+6f61e4a, run release-1.2) still lists, one row a class. Every row names the
+testbench run (``+test=NAME``) or the flow run that covers it. A row whose
+cover is a sign-off check that has not yet run is marked open.
 
 .. list-table::
    :header-rows: 1

@@ -387,7 +387,8 @@ proc bus_keep_nets {phase} {
 # comparison routed 16% and 32% over plan; don't-touch cells instead stop
 # timing-driven placement (RSZ-3006). Repair may size a fixed cell up into
 # the room kept beside it; one that has grown past that room is released to
-# the legalizer before it runs.
+# the legalizer before it runs. The cells of the pin segments are packed
+# without room.
 proc bus_release_grown_logic {} {
   set block [ord::get_db_block]
   set plan_dir [expr {[info exists ::env(BUS_PLAN_DIR)] ? $::env(BUS_PLAN_DIR) : "doc"}]
@@ -397,7 +398,8 @@ proc bus_release_grown_logic {} {
     set inst [$block findInst [dict get $cell instance]]
     if {$inst eq "NULL" || [$inst getPlacementStatus] ne "FIRM"} continue
     set planned [[[ord::get_db] findMaster [dict get $cell master]] getWidth]
-    if {[[$inst getMaster] getWidth] > 2 * $planned} {
+    set room [expr {[dict get $cell segment] in {"pins to input register" "pin to request register" "output register to pins"} ? 0 : $planned}]
+    if {[[$inst getMaster] getWidth] > $planned + $room} {
       $inst setPlacementStatus PLACED
       incr released
     }

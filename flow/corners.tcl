@@ -1,4 +1,5 @@
 source flow/bus_chains.tcl
+source flow/stations.tcl
 
 # Views at the slow and fast corners, loaded together for repair and reports
 # after the clock tree. The SRAM has one Liberty view, read for both.

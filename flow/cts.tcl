@@ -405,7 +405,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 global_connect
 bus_release_grown_logic
 detailed_placement
-if {[catch {check_placement -verbose} message]} {
+if {[catch {check_placement_in_rows} message]} {
   utl::error FLW 62 "placement is not legal after the tree: $message"
 }
 
@@ -436,8 +436,9 @@ bus_keep_nets hold
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 bus_keep_nets setup
 bus_release_grown_logic
+place_pin_hold_cells
 detailed_placement
-if {[catch {check_placement -verbose} message]} {
+if {[catch {check_placement_in_rows} message]} {
   utl::error FLW 63 "placement is not legal after repair: $message"
 }
 estimate_parasitics -placement

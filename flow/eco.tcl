@@ -73,11 +73,12 @@ foreach inst [$block getInsts] {
   }
 }
 bus_release_grown_logic
+place_pin_hold_cells
 detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
-if {[catch {check_placement -verbose} message]} {
+if {[catch {check_placement_in_rows} message]} {
   utl::error FLW 100 "placement is not legal after the ECO: $message"
 }
 

@@ -7,6 +7,11 @@ set stage_dir $::env(STAGE_DIR)
 set report_file $stage_dir/final.rpt
 close [open $report_file w]
 
+# the pin rows' blockages are lifted, so that fill covers those rows too
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Every row is filled with plain filler. Decap cells carry M1 shapes that
 # could break spacing to the routed wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

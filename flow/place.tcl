@@ -44,6 +44,8 @@ foreach row $planned entry $logic_placed {
 }
 utl::info FLW 59 "$logic chain logic cells at the plan's positions"
 
+pin_row_blockages
+
 # Timing-driven global placement keeps the buffers of its own repair, so
 # the kept segments are don't-touch while it runs.
 bus_keep_nets setup
@@ -56,7 +58,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 # the legalizer would take them as hard and find no room for the channel's
 # own registers.
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] < 100.0} {
+  if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
     odb::dbBlockage_destroy $blockage
   }
 }
@@ -123,20 +125,58 @@ foreach net [dict keys $kept_nets] {
 }
 utl::info FLW 56 "$side_buffers kept nets have their distant side loads behind a buffer"
 
+# The level station's outputs run west through the comparison cells. In run
+# bus-plan-10 a scan link from the same pin, to the other port's station
+# 4 um north, and its hold cells drew those routes north, up to 2 um over
+# the first leg's Manhattan distance. Every load of a level station register
+# other than a comparison cell goes behind a buffer beside the register.
+lassign [bus_read_table doc/bus_plan_logic.csv] header logic_rows
+set comparison {}
+foreach row $logic_rows {
+  if {[dict get $row bus] eq "level"} {
+    dict set comparison [dict get $row instance] 1
+  }
+}
+set level_buffers 0
+foreach port {0 1} {
+  for {set bit 0} {$bit < 9} {incr bit} {
+    set register [station_inst "u_port$port.u_level_station.data_q\[$bit\]_reg"]
+    set driver [$register findITerm QN]
+    set net [$driver getNet]
+    set others [lmap load [$net getITerms] {
+      expr {[$load getIoType] eq "INPUT" && ![dict exists $comparison [string map {\\ ""} [[$load getInst] getName]]] ? $load : [continue]}
+    }]
+    if {![llength $others]} continue
+    set buffer [odb::dbInst_create $block $buffer_master bus_side_$side_buffers]
+    set side [odb::dbNet_create $block bus_side_net_$side_buffers]
+    foreach load $others {
+      $load disconnect
+      $load connect $side
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $side
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    incr side_buffers
+    incr level_buffers
+  }
+}
+utl::info FLW 79 "$level_buffers level station registers have their side loads behind a buffer"
+
 # electrical repair and legal placement
 # Port buffers and the scan_en tree are built with the case analysis on
 # scan_en lifted, because the resizer skips a net held at a constant. The
 # value is the functional constraints' own.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs -outputs
 bus_keep_nets setup
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 bus_release_grown_logic
 detailed_placement
-if {[catch {check_placement -verbose} message]} {
+if {[catch {check_placement_in_rows} message]} {
   utl::error FLW 50 "placement is not legal: $message"
 }
 

@@ -50,7 +50,7 @@ foreach bit $bits {
   if {![dict exists $crossing [dict get $bit bus],[dict get $bit port],[dict get $bit segment]]} continue
   set chain [bus_chain [bus_end [dict get $bit from]] [bus_end [dict get $bit to]]]
   if {![llength $chain]} {
-    utl::error FLW 77 "no chain from [dict get $bit from] to [dict get $bit to]"
+    utl::error FLW 81 "no chain from [dict get $bit from] to [dict get $bit to]"
   }
   foreach net [lindex $chain 2] {
     dict set band_nets [$net getName] 1
@@ -107,10 +107,11 @@ bus_keep_nets setup
 # cells that legalization moves are routed again.
 global_route -start_incremental
 bus_release_grown_logic
+place_pin_hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
-if {[catch {check_placement -verbose} message]} {
-  utl::error FLW 70 "placement is not legal after repair: $message"
+if {[catch {check_placement_in_rows} message]} {
+  utl::error FLW 82 "placement is not legal after repair: $message"
 }
 estimate_parasitics -global_routing
 set channel [open $report_file a]
@@ -137,5 +138,5 @@ puts [exec cat $report_file]
 
 write_checkpoint $::env(STAGE_DIR)
 if {$violations > 0} {
-  utl::error FLW 71 "detailed route left $violations violations"
+  utl::error FLW 83 "detailed route left $violations violations"
 }

@@ -88,7 +88,7 @@ proc stitch_scan_chains {chain_count report_path} {
     }
     set port [clock_port_of [[$inst findITerm CLK] getNet]]
     if {$port ni {clk axi_clk}} {
-      utl::error FLW 60 "scan flop [$inst getName] is clocked from '$port', not clk or axi_clk"
+      utl::error FLW 45 "scan flop [$inst getName] is clocked from '$port', not clk or axi_clk"
     }
     set box [$inst getBBox]
     set row [expr {[$box yMin] / $band}]
@@ -175,7 +175,7 @@ proc stitch_scan_chains {chain_count report_path} {
   }
   close $report
   if {$index != $chain_count} {
-    utl::error FLW 61 "stitched $index chains, not $chain_count"
+    utl::error FLW 46 "stitched $index chains, not $chain_count"
   }
-  utl::info FLW 62 "$total scan flops in $chain_count chains, longest [lindex $best 1]"
+  utl::info FLW 47 "$total scan flops in $chain_count chains, longest [lindex $best 1]"
 }

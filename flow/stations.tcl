@@ -514,5 +514,262 @@ proc place_chain_logic {} {
         "level,$port,level station to fill engine"
     }
   }
+  place_pin_cells
   return [llength $logic_placed]
+}
+
+# Pin and register of each bit between a client, request or mapper pin and
+# its register, with the segment's name.
+proc pin_segment_ends {} {
+  set ends {}
+  foreach port {0 1} {
+    lappend ends [list c${port}_valid "u_port$port.input_valid_q_reg/D" "client,$port,pins to input register"]
+    foreach lane {0 1} {
+      for {set bit 0} {$bit < 66} {incr bit} {
+        lappend ends [list "c${port}_blk$lane\[$bit\]" "u_port$port.input_blk${lane}_q\[$bit\]_reg/D" \
+          "client,$port,pins to input register"]
+      }
+    }
+    lappend ends [list m${port}_req "u_port$port.u_buffer.request_q_reg/D" "request,$port,pin to request register"]
+    lappend ends [list m${port}_valid "u_port$port.u_read.output_valid_q_reg/*" "read,$port,output register to pins"]
+    for {set column 0} {$column < 8} {incr column} {
+      for {set bit 0} {$bit < 33} {incr bit} {
+        set entry [expr {33 * $column + $bit}]
+        set pin [expr {$entry < 257 ? "m${port}_blk\[$entry\]" : "m${port}_mark\[[expr {$entry - 257}]\]"}]
+        lappend ends [list $pin "u_port$port.u_read.output_entry_q\[$entry\]_reg/*" "read,$port,output register to pins"]
+      }
+      lappend ends [list "m${port}_par\[$column\]" "u_port$port.u_read.output_parity_q\[$column\]_reg/*" \
+        "read,$port,output register to pins"]
+    }
+  }
+  return $ends
+}
+
+# cells on the chain between a pin and its register, from the pin inward
+proc pin_chain_cells {pin register} {
+  if {[$pin getIoType] eq "INPUT"} {
+    set chain [bus_chain $pin $register]
+    set cells [lmap load [lrange [lindex $chain 4] 0 end-1] { $load getInst }]
+  } else {
+    set chain [bus_chain $register $pin]
+    set cells [lreverse [lmap load [lrange [lindex $chain 4] 0 end-1] { $load getInst }]]
+  }
+  if {![llength $chain]} {
+    utl::error FLW 86 "no chain between [bus_end_name $pin] and [bus_end_name $register]"
+  }
+  return $cells
+}
+
+# Each pin of these segments gets its own port buffer here, ahead of global
+# placement, and the cells of its chain stand in chain order on the
+# register's row, packed against the register on the pin's side. Inserted
+# by buffer_ports after global placement, the buffers went wherever the
+# legalizer found room, up to a few rows off the pin, and the longest bits
+# ran up to twice their planned length. The nets are don't-touch when
+# buffer_ports runs, so it skips them.
+proc place_pin_cells {} {
+  global logic_placed logic_seen
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set index 0
+  set ::bus_manhattan_only 1
+  foreach end [pin_segment_ends] {
+    lassign $end pin_name register_name segment
+    set pin [bus_end $pin_name]
+    set register [bus_end $register_name]
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $block $master pin_buffer_$index]
+    set inner [odb::dbNet_create $block pin_buffer_net_$index]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$pin getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    incr index
+    unset -nocomplain ::bus_length_cache
+
+    set box [[$register getInst] getBBox]
+    lassign [bus_end_centre $pin] pin_x
+    set outward [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+    set edge [expr {$outward > 0 ? [$box xMax] : [$box xMin]}]
+    set row_y [station_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach inst [lreverse [pin_chain_cells $pin $register]] {
+      if {[dict exists $logic_seen $inst]} continue
+      dict set logic_seen $inst 1
+      set width [[$inst getMaster] getWidth]
+      site_place $inst [station_um [expr {$edge + $outward * $width / 2}]] $row_y
+      set placed [$inst getBBox]
+      set edge [expr {$outward > 0 ? [$placed xMax] : [$placed xMin]}]
+      lappend logic_placed [list $inst $segment]
+    }
+  }
+  unset ::bus_manhattan_only
+  unset -nocomplain ::bus_length_cache
+  return $index
+}
+
+# Hold repair puts delay cells on the input chains between the pin and its
+# buffer, now and then on an output chain, and on entry bits whose column
+# clocks late. Each new one is placed and fixed here: on a pin chain between
+# its chain neighbours on their row, so that the bit still runs straight,
+# and on an entry bit beside its load in the column's channel, so that the
+# bit stays on M5 to M7 over the SRAMs. Left to the legalizer, the entry
+# bits' cells of run bus-plan-10 stood in column 2's channel for bits to
+# column 5, and two bits a port dropped to M1 there.
+proc place_pin_hold_cells {} {
+  set block [ord::get_db_block]
+  set ::bus_manhattan_only 1
+  unset -nocomplain ::bus_length_cache
+  set chains {}
+  set pending {}
+  set ends {}
+  foreach end [pin_segment_ends] {
+    lassign $end pin_name register_name
+    lappend ends [list between [bus_end $pin_name] [bus_end $register_name]]
+  }
+  set plan_dir [expr {[info exists ::env(BUS_PLAN_DIR)] ? $::env(BUS_PLAN_DIR) : "doc"}]
+  lassign [bus_read_table $plan_dir/bus_plan_bits.csv] header bits
+  foreach bit $bits {
+    if {[dict get $bit bus] ne "entry"} continue
+    lappend ends [list load [bus_end [dict get $bit from]] [bus_end [dict get $bit to]]]
+  }
+  foreach end $ends {
+    lassign $end mode from to
+    if {$mode eq "between"} {
+      set cells [pin_chain_cells $from $to]
+    } else {
+      set chain [bus_chain $from $to]
+      if {![llength $chain]} {
+        utl::error FLW 84 "no chain between [bus_end_name $from] and [bus_end_name $to]"
+      }
+      set cells [lmap load [lrange [lindex $chain 4] 0 end-1] { $load getInst }]
+    }
+    set new [lmap inst $cells { expr {[bus_is_hold_cell $inst] && [$inst getPlacementStatus] ne "FIRM" ? $inst : [continue]} }]
+    if {![llength $new]} continue
+    foreach inst $new {
+      dict set pending $inst [$inst getLocation]
+      $inst setPlacementStatus UNPLACED
+    }
+    lappend chains [list $mode [concat [list $from] $cells [list $to]]]
+  }
+  unset ::bus_manhattan_only
+  unset -nocomplain ::bus_length_cache
+  if {![dict size $pending]} {
+    utl::info FLW 87 "no new hold cells on the pin and entry chains"
+    return 0
+  }
+
+  station_rows_init
+  set placed 0
+  set left {}
+  foreach entry $chains {
+    lassign $entry mode chain
+    set last [expr {[llength $chain] - 1}]
+    set order {}
+    for {set index 1} {$index < $last} {incr index} {
+      lappend order $index
+    }
+    if {$mode eq "load"} {
+      set order [lreverse $order]
+    }
+    foreach index $order {
+      set inst [lindex $chain $index]
+      if {![dict exists $pending $inst]} continue
+      if {$mode eq "between"} {
+        set next_index [expr {$index + 1}]
+        while {$next_index < $last && [dict exists $pending [lindex $chain $next_index]]} {
+          incr next_index
+        }
+        lassign [pin_chain_centre [lindex $chain [expr {$index - 1}]]] x0 y0
+        lassign [pin_chain_centre [lindex $chain $next_index]] x1 y1
+        set share [expr {1.0 / ($next_index - $index + 1)}]
+        set x [expr {$x0 + ($x1 - $x0) * $share}]
+        set y [expr {[bus_is_port [lindex $chain [expr {$index - 1}]]] || [string match *dbInst* [lindex $chain $next_index]] ? $y1 : $y0}]
+      } else {
+        lassign [pin_chain_centre [lindex $chain [expr {$index + 1}]]] x y
+      }
+      if {[catch {site_place $inst $x $y}]} {
+        $inst setLocation {*}[dict get $pending $inst]
+        $inst setPlacementStatus PLACED
+        lappend left [$inst getName]
+      } else {
+        incr placed
+      }
+      dict unset pending $inst
+    }
+  }
+  utl::info FLW 88 "$placed hold cells on [llength $chains] pin and entry chains placed beside their chain neighbours"
+  if {[llength $left]} {
+    utl::warn FLW 85 "[llength $left] hold cells found no free site near their chain and are left to the legalizer: [lrange $left 0 4]"
+  }
+  return $placed
+}
+
+# centre in um of a chain element: a port, a register pin or a cell
+proc pin_chain_centre {element} {
+  if {[string match *dbInst* $element]} {
+    return [station_box_centre [$element getBBox]]
+  }
+  lassign [bus_end_centre $element] x y
+  return [list [station_um $x] [station_um $y]]
+}
+
+# The rows between the edge pins and their registers stay clear of other
+# cells from global placement to fill, so that the pin cells and the hold
+# cells placed later beside them have their places.
+proc pin_row_blockages {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set west_limits {}
+  set east_limits {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set row [$box yMin]
+    if {[regexp {^u_port\d\.input_(valid|blk\d)_q} $name]} {
+      if {![dict exists $west_limits $row] || [$box xMin] < [dict get $west_limits $row]} {
+        dict set west_limits $row [$box xMin]
+      }
+    } elseif {[regexp {^u_port\d\.(u_read\.output_|u_buffer\.request_q)} $name]} {
+      if {![dict exists $east_limits $row] || [$box xMax] > [dict get $east_limits $row]} {
+        dict set east_limits $row [$box xMax]
+      }
+    }
+  }
+  set row_height [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getHeight]
+  dict for {row x} $west_limits {
+    odb::dbBlockage_create $block [$core xMin] $row $x [expr {$row + $row_height}]
+  }
+  dict for {row x} $east_limits {
+    odb::dbBlockage_create $block $x $row [$core xMax] [expr {$row + $row_height}]
+  }
+  utl::info FLW 89 "[dict size $west_limits] west and [dict size $east_limits] east pin rows kept clear"
+}
+
+# check_placement takes a cell inside a placement blockage for one off the
+# rows, so the blockages are lifted while it runs.
+proc check_placement_in_rows {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+    odb::dbBlockage_destroy $blockage
+  }
+  set failed [catch {check_placement -verbose} message]
+  foreach box $boxes {
+    set blockage [odb::dbBlockage_create $block {*}[lrange $box 0 3]]
+    if {[lindex $box 4] > 0.0} {
+      $blockage setMaxDensity [lindex $box 4]
+    }
+  }
+  if {$failed} {
+    error $message
+  }
 }

@@ -52,6 +52,10 @@ if {[lrange $header 0 end] ne [lrange $columns 0 end] || [llength $stations] == 
 set stations_only [expr {[info exists ::env(STATIONS)] && $::env(STATIONS) eq "1"}]
 set dbu [bus_dbu]
 
+# bound of a hold cell on a bit over the SRAMs: its distance from the
+# bit's load, which lies in the same column channel
+set hold_reach 10.0
+
 # stations at the plan's positions, one line for each array
 set groups {}
 foreach station $stations {
@@ -172,6 +176,7 @@ foreach segment $segments {
   set broken {}
   set buffers {}
   set hold_cells {}
+  set far_holds {}
   set layers {}
   foreach entry $entries {
     lassign $entry bit chain
@@ -185,9 +190,18 @@ foreach segment $segments {
       lappend short [format "%s %.1f um on M5 to M7, %.1f planned" [dict get $bit to] $upper [dict get $bit upper_um]]
     }
     # Hold repair names its cells hold*, and now and then uses a buffer.
+    # Over the SRAMs a bit's hold cells stand beside its load.
     foreach repeater $repeaters {
       if {[bus_is_hold_cell $repeater] || [string match hold* [$repeater getName]]} {
         dict set hold_cells $repeater 1
+        if {[dict get $segment upper_um] > 0} {
+          lassign [bus_end_centre [bus_end [dict get $bit to]]] x1 y1
+          set box [$repeater getBBox]
+          set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x1) + abs(([$box yMin] + [$box yMax]) / 2 - $y1)) / $dbu}]
+          if {$distance > $hold_reach} {
+            lappend far_holds [format "%s %.1f um from %s" [$repeater getName] $distance [dict get $bit to]]
+          }
+        }
       } else {
         dict set buffers $repeater 1
       }
@@ -225,6 +239,10 @@ foreach segment $segments {
   }
   judge [expr {[dict size $hold_cells] <= [dict get $segment hold_cells]}] $key "hold cells" "$name hold cells" \
     "[dict size $hold_cells] cells of hold repair, at most [dict get $segment hold_cells]"
+  if {[dict get $segment upper_um] > 0 && [dict size $hold_cells]} {
+    report [expr {[llength $far_holds] == 0}] "$name hold cells beside the load" \
+      "[expr {[dict size $hold_cells] - [llength $far_holds]}] of [dict size $hold_cells] within $hold_reach um of their bit's load[expr {[llength $far_holds] ? ", not [lrange $far_holds 0 1]" : ""}]"
+  }
 
   set used [lsort -dictionary [dict keys $layers]]
   set extra [lmap layer $used { expr {$layer in {M1 M2 M3 M4 M5 M6 M7} ? [continue] : $layer} }]

@@ -227,7 +227,9 @@ foreach segment $segments {
       utl::error FLW 73 "no chain from $from_spec to $to_spec"
     }
     foreach repeater [lindex $chain 3] {
-      dict set repeaters $repeater 1
+      if {![string match pin_buffer_* [$repeater getName]]} {
+        dict set repeaters $repeater 1
+      }
     }
     if {[bus_is_port $from] || [bus_is_port $to]} {
       incr port_buffers
