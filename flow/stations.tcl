@@ -561,8 +561,9 @@ proc pin_chain_cells {pin register} {
 }
 
 # Each pin of these segments gets its own port buffer here, ahead of global
-# placement, and the cells of its chain stand in chain order on the
-# register's row, packed against the register on the pin's side. Inserted
+# placement, and the cells of its chain stand in chain order between the
+# register and the pin: a client pin's buffer halfway along the register's
+# row, an output's inverter and buffer packed against the register. Inserted
 # by buffer_ports after global placement, the buffers went wherever the
 # legalizer found room, up to a few rows off the pin, and the longest bits
 # ran up to twice their planned length. The nets are don't-touch when
@@ -570,6 +571,10 @@ proc pin_chain_cells {pin register} {
 proc place_pin_cells {} {
   global logic_placed logic_seen
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_left [station_um [$core xMin]]
+  set middle [station_um [expr {([$core yMin] + [$core yMax]) / 2}]]
+  set tap_width [station_um [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set index 0
   set ::bus_manhattan_only 1
@@ -595,15 +600,44 @@ proc place_pin_cells {} {
     unset -nocomplain ::bus_length_cache
 
     set box [[$register getInst] getBBox]
-    lassign [bus_end_centre $pin] pin_x
-    set outward [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-    set edge [expr {$outward > 0 ? [$box xMax] : [$box xMin]}]
+    lassign [pin_chain_centre $pin] pin_x
+    lassign [pin_chain_centre $register] register_x
+    set outward [expr {$pin_x > $register_x ? 1 : -1}]
     set row_y [station_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    foreach inst [lreverse [pin_chain_cells $pin $register]] {
+    set cells [lreverse [pin_chain_cells $pin $register]]
+    switch -glob -- $segment {
+      *pins?to?input* {
+        # The buffer stands halfway between the row's tap and the input
+        # register, which leaves room for hold cells on either side.
+        set targets [list [expr {($core_left + $tap_width + [station_um [$box xMin]]) / 2.0}]]
+        set rows [list $row_y]
+      }
+      *request* {
+        # The request register's D pin faces away from its pin, so its cells
+        # stand on the next row toward the centre line, spread between the
+        # D pin and the pin, with room for hold cells between them.
+        set next_row [expr {$row_y + ($row_y > $middle ? -1 : 1) * [station_um [$box getDY]]}]
+        set targets [list [expr {$register_x + 0.4}] [expr {($register_x + 0.4 + $pin_x) / 2.0}]]
+        set rows [list $next_row $next_row]
+      }
+      default {
+        set targets {}
+        set rows {}
+      }
+    }
+    set edge [expr {$outward > 0 ? [$box xMax] : [$box xMin]}]
+    foreach inst $cells {
       if {[dict exists $logic_seen $inst]} continue
       dict set logic_seen $inst 1
       set width [[$inst getMaster] getWidth]
-      site_place $inst [station_um [expr {$edge + $outward * $width / 2}]] $row_y
+      if {[llength $targets]} {
+        set targets [lassign $targets target_x]
+        set rows [lassign $rows target_y]
+      } else {
+        set target_x [station_um [expr {$edge + $outward * $width / 2}]]
+        set target_y $row_y
+      }
+      site_place $inst $target_x $target_y
       set placed [$inst getBBox]
       set edge [expr {$outward > 0 ? [$placed xMax] : [$placed xMin]}]
       lappend logic_placed [list $inst $segment]
