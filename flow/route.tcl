@@ -35,53 +35,57 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR
 # pins have changed, and ignores set_nets_to_route, so each net is rebuilt
 # under its own name inside the window. Strips without M2 and M4 beside the
 # rows only moved the detours further out, with 4 bits short at best.
-set plan_dir [expr {[info exists ::env(BUS_PLAN_DIR)] ? $::env(BUS_PLAN_DIR) : "doc"}]
-lassign [bus_read_table $plan_dir/bus_plan.csv] header segments
-lassign [bus_read_table $plan_dir/bus_plan_bits.csv] header bits
-set crossing {}
-foreach segment $segments {
-  if {[dict get $segment keep] == 1 && [dict get $segment upper_um] > 0} {
-    dict set crossing [dict get $segment bus],[dict get $segment port],[dict get $segment segment] 1
+proc route_band_nets {} {
+  set block [ord::get_db_block]
+  set plan_dir [expr {[info exists ::env(BUS_PLAN_DIR)] ? $::env(BUS_PLAN_DIR) : "doc"}]
+  lassign [bus_read_table $plan_dir/bus_plan.csv] header segments
+  lassign [bus_read_table $plan_dir/bus_plan_bits.csv] header bits
+  set crossing {}
+  foreach segment $segments {
+    if {[dict get $segment keep] == 1 && [dict get $segment upper_um] > 0} {
+      dict set crossing [dict get $segment bus],[dict get $segment port],[dict get $segment segment] 1
+    }
   }
-}
-set ::bus_manhattan_only 1
-set band_nets {}
-foreach bit $bits {
-  if {![dict exists $crossing [dict get $bit bus],[dict get $bit port],[dict get $bit segment]]} continue
-  set chain [bus_chain [bus_end [dict get $bit from]] [bus_end [dict get $bit to]]]
-  if {![llength $chain]} {
-    utl::error FLW 81 "no chain from [dict get $bit from] to [dict get $bit to]"
+  set ::bus_manhattan_only 1
+  set band_nets {}
+  foreach bit $bits {
+    if {![dict exists $crossing [dict get $bit bus],[dict get $bit port],[dict get $bit segment]]} continue
+    set chain [bus_chain [bus_end [dict get $bit from]] [bus_end [dict get $bit to]]]
+    if {![llength $chain]} {
+      utl::error FLW 81 "no chain from [dict get $bit from] to [dict get $bit to]"
+    }
+    foreach net [lindex $chain 2] {
+      dict set band_nets [$net getName] 1
+    }
   }
-  foreach net [lindex $chain 2] {
-    dict set band_nets [$net getName] 1
-  }
-}
-unset ::bus_manhattan_only
-unset -nocomplain ::bus_length_cache
+  unset ::bus_manhattan_only
+  unset -nocomplain ::bus_length_cache
 
-global_route -start_incremental
-set_routing_layers -signal M5-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach name [dict keys $band_nets] {
-  set old [$block findNet $name]
-  set keep [$old isDoNotTouch]
-  $old setDoNotTouch 0
-  set new [odb::dbNet_create $block band_net]
-  $new setSigType [$old getSigType]
-  foreach iterm [$old getITerms] {
-    $iterm connect $new
+  global_route -start_incremental
+  set_routing_layers -signal M5-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach name [dict keys $band_nets] {
+    set old [$block findNet $name]
+    set keep [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    set new [odb::dbNet_create $block band_net]
+    $new setSigType [$old getSigType]
+    foreach iterm [$old getITerms] {
+      $iterm connect $new
+    }
+    foreach bterm [$old getBTerms] {
+      $bterm connect $new
+    }
+    odb::dbNet_destroy $old
+    $new rename $name
+    $new setDoNotTouch $keep
   }
-  foreach bterm [$old getBTerms] {
-    $bterm connect $new
-  }
-  odb::dbNet_destroy $old
-  $new rename $name
-  $new setDoNotTouch $keep
+  utl::info FLW 78 "bus plan: [dict size $band_nets] nets across the SRAMs routed again on M5 to $::env(MAX_ROUTING_LAYER)"
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_band.rpt -verbose
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
-utl::info FLW 78 "bus plan: [dict size $band_nets] nets across the SRAMs routed again on M5 to $::env(MAX_ROUTING_LAYER)"
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_band.rpt -verbose
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+route_band_nets
 
 # timing on the global routes, repaired at both corners
 estimate_parasitics -global_routing
@@ -113,6 +117,11 @@ global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congesti
 if {[catch {check_placement_in_rows} message]} {
   utl::error FLW 82 "placement is not legal after repair: $message"
 }
+
+# Hold repair splits band nets at its delay cells, which now stand beside
+# their loads, and the incremental router took some of the new nets off M5
+# to M7 over the SRAMs (4 and 9 entry bits in run bus-plan-11).
+route_band_nets
 estimate_parasitics -global_routing
 set channel [open $report_file a]
 puts $channel "global route, repaired"

@@ -561,36 +561,52 @@ proc pin_chain_cells {pin register} {
 }
 
 # Each pin of these segments gets its own port buffer here, ahead of global
-# placement, and the cells of its chain stand in chain order between the
-# register and the pin: a client pin's buffer halfway along the register's
-# row, an output's inverter and buffer packed against the register. Inserted
-# by buffer_ports after global placement, the buffers went wherever the
-# legalizer found room, up to a few rows off the pin, and the longest bits
-# ran up to twice their planned length. The nets are don't-touch when
+# placement, and each client and request input two delay cells for its hold
+# need. At FF a client register's clock arrives about 150 ps after the
+# port's, against a minimum input delay of 0, which repair met with one to
+# three HB4xp67 a bit (1.8 on average in runs release-1.2 and bus-plan-11).
+# Placed in line, the delay cells carry part of the bit inside them, so a bit
+# planned without them routed 11% to 17% short (run bus-plan-11). The
+# synthesized cells of an output's chain stand against its register, the
+# request's AND gate on the next row beside its register's D pin, and the
+# buffer and delay cells in chain order from the pin (pack_pin_chain).
+# Inserted by buffer_ports after global placement, the buffers went wherever
+# the legalizer found room, up to 1.7 um off the pin's row, and the longest
+# bits ran up to twice their planned length. The nets are don't-touch when
 # buffer_ports runs, so it skips them.
 proc place_pin_cells {} {
   global logic_placed logic_seen
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set core_left [station_um [$core xMin]]
   set middle [station_um [expr {([$core yMin] + [$core yMax]) / 2}]]
-  set tap_width [station_um [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
   set index 0
+  set delays 0
   set ::bus_manhattan_only 1
+  set chains {}
   foreach end [pin_segment_ends] {
     lassign $end pin_name register_name segment
     set pin [bus_end $pin_name]
     set register [bus_end $register_name]
     set net [$pin getNet]
-    set buffer [odb::dbInst_create $block $master pin_buffer_$index]
+    set buffer [odb::dbInst_create $block $buffer_master pin_buffer_$index]
     set inner [odb::dbNet_create $block pin_buffer_net_$index]
     foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $inner
     }
     if {[$pin getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $net
+      set feed $net
+      for {set step 0} {$step < 2} {incr step} {
+        set delay [odb::dbInst_create $block $delay_master pin_delay_$delays]
+        set link [odb::dbNet_create $block pin_delay_net_$delays]
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $link
+        set feed $link
+        incr delays
+      }
+      [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $inner
     } else {
       [$buffer findITerm A] connect $inner
@@ -599,150 +615,160 @@ proc place_pin_cells {} {
     incr index
     unset -nocomplain ::bus_length_cache
 
+    # synthesized cells first, then the movable ones packed from the pin
     set box [[$register getInst] getBBox]
     lassign [pin_chain_centre $pin] pin_x
     lassign [pin_chain_centre $register] register_x
-    set outward [expr {$pin_x > $register_x ? 1 : -1}]
     set row_y [station_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set cells [lreverse [pin_chain_cells $pin $register]]
-    switch -glob -- $segment {
-      *pins?to?input* {
-        # The buffer stands halfway between the row's tap and the input
-        # register, which leaves room for hold cells on either side.
-        set targets [list [expr {($core_left + $tap_width + [station_um [$box xMin]]) / 2.0}]]
-        set rows [list $row_y]
-      }
-      *request* {
-        # The request register's D pin faces away from its pin, so its cells
-        # stand on the next row toward the centre line, spread between the
-        # D pin and the pin, with room for hold cells between them.
+    set cells [pin_chain_cells $pin $register]
+    set edge [expr {$pin_x > $register_x ? [$box xMax] : [$box xMin]}]
+    foreach inst [lreverse $cells] {
+      if {[pin_cell_movable $inst] || [dict exists $logic_seen $inst]} continue
+      if {[string match *request* $segment]} {
+        # The request register's D pin faces away from its pin, so the AND
+        # gate stands on the next row toward the centre line beside it.
         set next_row [expr {$row_y + ($row_y > $middle ? -1 : 1) * [station_um [$box getDY]]}]
-        set targets [list [expr {$register_x + 0.4}] [expr {($register_x + 0.4 + $pin_x) / 2.0}]]
-        set rows [list $next_row $next_row]
-      }
-      default {
-        set targets {}
-        set rows {}
-      }
-    }
-    set edge [expr {$outward > 0 ? [$box xMax] : [$box xMin]}]
-    foreach inst $cells {
-      if {[dict exists $logic_seen $inst]} continue
-      dict set logic_seen $inst 1
-      set width [[$inst getMaster] getWidth]
-      if {[llength $targets]} {
-        set targets [lassign $targets target_x]
-        set rows [lassign $rows target_y]
+        site_place $inst [expr {$register_x + 0.2}] $next_row
       } else {
-        set target_x [station_um [expr {$edge + $outward * $width / 2}]]
-        set target_y $row_y
+        set width [[$inst getMaster] getWidth]
+        site_place $inst [station_um [expr {$edge + ($pin_x > $register_x ? 1 : -1) * $width / 2}]] $row_y
+        set placed [$inst getBBox]
+        set edge [expr {$pin_x > $register_x ? [$placed xMax] : [$placed xMin]}]
       }
-      site_place $inst $target_x $target_y
-      set placed [$inst getBBox]
-      set edge [expr {$outward > 0 ? [$placed xMax] : [$placed xMin]}]
-      lappend logic_placed [list $inst $segment]
     }
+    lappend chains [list $segment [concat [list $pin] $cells [list $register]]]
   }
   unset ::bus_manhattan_only
   unset -nocomplain ::bus_length_cache
+  foreach entry $chains {
+    lassign $entry segment chain
+    pack_pin_chain $chain
+    foreach inst [lrange $chain 1 end-1] {
+      if {[dict exists $logic_seen $inst]} continue
+      dict set logic_seen $inst 1
+      lappend logic_placed [list $inst $segment]
+    }
+  }
   return $index
 }
 
-# Hold repair puts delay cells on the input chains between the pin and its
-# buffer, now and then on an output chain, and on entry bits whose column
-# clocks late. Each new one is placed and fixed here: on a pin chain between
-# its chain neighbours on their row, so that the bit still runs straight,
-# and on an entry bit beside its load in the column's channel, so that the
-# bit stays on M5 to M7 over the SRAMs. Left to the legalizer, the entry
-# bits' cells of run bus-plan-10 stood in column 2's channel for bits to
-# column 5, and two bits a port dropped to M1 there.
+# The port buffer, planned delay cells and hold cells of a pin chain move;
+# its synthesized cells stay.
+proc pin_cell_movable {inst} {
+  return [expr {[bus_is_hold_cell $inst] || [regexp {^(hold|pin_buffer_|pin_delay_)} [$inst getName]]}]
+}
+
+# Places a pin chain's unplaced movable cells in chain order, each at the
+# free site nearest the far edge of the one before it, on the row of the
+# next fixed cell or end, so that the bit runs straight: from an input pin
+# inward, and from an output register outward, where the buffer then stands
+# against the synthesized inverter.
+proc pack_pin_chain {chain} {
+  if {[bus_is_port [lindex $chain 0]] && [[lindex $chain 0] getIoType] eq "OUTPUT"} {
+    set chain [lreverse $chain]
+  }
+  set last [expr {[llength $chain] - 1}]
+  lassign [pin_chain_centre [lindex $chain 0]] start_x
+  lassign [pin_chain_centre [lindex $chain $last]] end_x
+  set direction [expr {$end_x > $start_x ? 1 : -1}]
+  set edge $start_x
+  for {set index 1} {$index < $last} {incr index} {
+    set inst [lindex $chain $index]
+    if {[$inst isPlaced]} {
+      set placed [$inst getBBox]
+      set edge [station_um [expr {$direction > 0 ? [$placed xMax] : [$placed xMin]}]]
+      continue
+    }
+    set anchor $index
+    while {$anchor < $last && ![[lindex $chain $anchor] isPlaced]} {
+      incr anchor
+    }
+    lassign [pin_chain_centre [lindex $chain $anchor]] - row_y
+    set width [station_um [[$inst getMaster] getWidth]]
+    site_place $inst [expr {$edge + $direction * $width / 2.0}] $row_y
+    set placed [$inst getBBox]
+    set edge [station_um [expr {$direction > 0 ? [$placed xMax] : [$placed xMin]}]]
+  }
+}
+
+# Hold repair puts delay cells on the input chains, now and then on an
+# output chain, and on entry bits whose column clocks late. Each new one is
+# placed and fixed here. A pin chain's movable cells are packed again in
+# chain order from the pin, so that the bit still runs straight. An entry
+# bit's delay cell stands beside its load in the column's channel, so that
+# the bit stays on M5 to M7 over the SRAMs; left to the legalizer, those of
+# run bus-plan-10 stood in column 2's channel for bits to column 5, and two
+# bits a port dropped to M1 there. A hold buffer that also drives a side
+# load, such as a scan link, stays where repair put it.
 proc place_pin_hold_cells {} {
   set block [ord::get_db_block]
   set ::bus_manhattan_only 1
   unset -nocomplain ::bus_length_cache
-  set chains {}
-  set pending {}
-  set ends {}
+  set pin_chains {}
+  set entry_chains {}
+  set count 0
   foreach end [pin_segment_ends] {
     lassign $end pin_name register_name
-    lappend ends [list between [bus_end $pin_name] [bus_end $register_name]]
+    set pin [bus_end $pin_name]
+    set register [bus_end $register_name]
+    set cells [pin_chain_cells $pin $register]
+    set new [lmap inst $cells { expr {[pin_cell_movable $inst] && [$inst getPlacementStatus] ne "FIRM" ? $inst : [continue]} }]
+    if {![llength $new]} continue
+    incr count [llength $new]
+    foreach inst $cells {
+      if {[pin_cell_movable $inst]} {
+        $inst setPlacementStatus UNPLACED
+      }
+    }
+    lappend pin_chains [concat [list $pin] $cells [list $register]]
   }
   set plan_dir [expr {[info exists ::env(BUS_PLAN_DIR)] ? $::env(BUS_PLAN_DIR) : "doc"}]
   lassign [bus_read_table $plan_dir/bus_plan_bits.csv] header bits
   foreach bit $bits {
     if {[dict get $bit bus] ne "entry"} continue
-    lappend ends [list load [bus_end [dict get $bit from]] [bus_end [dict get $bit to]]]
-  }
-  foreach end $ends {
-    lassign $end mode from to
-    if {$mode eq "between"} {
-      set cells [pin_chain_cells $from $to]
-    } else {
-      set chain [bus_chain $from $to]
-      if {![llength $chain]} {
-        utl::error FLW 84 "no chain between [bus_end_name $from] and [bus_end_name $to]"
-      }
-      set cells [lmap load [lrange [lindex $chain 4] 0 end-1] { $load getInst }]
+    set from [bus_end [dict get $bit from]]
+    set to [bus_end [dict get $bit to]]
+    set chain [bus_chain $from $to]
+    if {![llength $chain]} {
+      utl::error FLW 84 "no chain between [bus_end_name $from] and [bus_end_name $to]"
     }
-    set new [lmap inst $cells { expr {[bus_is_hold_cell $inst] && [$inst getPlacementStatus] ne "FIRM" ? $inst : [continue]} }]
+    set cells [lmap load [lrange [lindex $chain 4] 0 end-1] { $load getInst }]
+    set new {}
+    foreach inst $cells next [concat [lrange $cells 1 end] [list [$to getInst]]] {
+      if {![bus_is_hold_cell $inst] && ![string match hold* [$inst getName]]} continue
+      if {[$inst getPlacementStatus] eq "FIRM"} continue
+      set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+        expr {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" ? $iterm : [continue]} }]
+      if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ne $next} continue
+      lappend new [list $inst $next]
+    }
     if {![llength $new]} continue
-    foreach inst $new {
-      dict set pending $inst [$inst getLocation]
-      $inst setPlacementStatus UNPLACED
+    incr count [llength $new]
+    foreach pair $new {
+      [lindex $pair 0] setPlacementStatus UNPLACED
     }
-    lappend chains [list $mode [concat [list $from] $cells [list $to]]]
+    lappend entry_chains [lreverse $new]
   }
   unset ::bus_manhattan_only
   unset -nocomplain ::bus_length_cache
-  if {![dict size $pending]} {
+  if {!$count} {
     utl::info FLW 87 "no new hold cells on the pin and entry chains"
     return 0
   }
 
   station_rows_init
-  set placed 0
-  set left {}
-  foreach entry $chains {
-    lassign $entry mode chain
-    set last [expr {[llength $chain] - 1}]
-    set order {}
-    for {set index 1} {$index < $last} {incr index} {
-      lappend order $index
-    }
-    if {$mode eq "load"} {
-      set order [lreverse $order]
-    }
-    foreach index $order {
-      set inst [lindex $chain $index]
-      if {![dict exists $pending $inst]} continue
-      if {$mode eq "between"} {
-        set next_index [expr {$index + 1}]
-        while {$next_index < $last && [dict exists $pending [lindex $chain $next_index]]} {
-          incr next_index
-        }
-        lassign [pin_chain_centre [lindex $chain [expr {$index - 1}]]] x0 y0
-        lassign [pin_chain_centre [lindex $chain $next_index]] x1 y1
-        set share [expr {1.0 / ($next_index - $index + 1)}]
-        set x [expr {$x0 + ($x1 - $x0) * $share}]
-        set y [expr {[bus_is_port [lindex $chain [expr {$index - 1}]]] || [string match *dbInst* [lindex $chain $next_index]] ? $y1 : $y0}]
-      } else {
-        lassign [pin_chain_centre [lindex $chain [expr {$index + 1}]]] x y
-      }
-      if {[catch {site_place $inst $x $y}]} {
-        $inst setLocation {*}[dict get $pending $inst]
-        $inst setPlacementStatus PLACED
-        lappend left [$inst getName]
-      } else {
-        incr placed
-      }
-      dict unset pending $inst
+  foreach chain $pin_chains {
+    pack_pin_chain $chain
+  }
+  foreach pairs $entry_chains {
+    foreach pair $pairs {
+      lassign $pair inst next
+      lassign [station_box_centre [$next getBBox]] x y
+      site_place $inst $x $y
     }
   }
-  utl::info FLW 88 "$placed hold cells on [llength $chains] pin and entry chains placed beside their chain neighbours"
-  if {[llength $left]} {
-    utl::warn FLW 85 "[llength $left] hold cells found no free site near their chain and are left to the legalizer: [lrange $left 0 4]"
-  }
-  return $placed
+  utl::info FLW 88 "$count new hold cells on [llength $pin_chains] pin chains and [llength $entry_chains] entry bits placed"
+  return $count
 }
 
 # centre in um of a chain element: a port, a register pin or a cell

@@ -52,9 +52,28 @@ if {[lrange $header 0 end] ne [lrange $columns 0 end] || [llength $stations] == 
 set stations_only [expr {[info exists ::env(STATIONS)] && $::env(STATIONS) eq "1"}]
 set dbu [bus_dbu]
 
-# bound of a hold cell on a bit over the SRAMs: its distance from the
-# bit's load, which lies in the same column channel
-set hold_reach 10.0
+# A hold cell on a bit over the SRAMs stands outside the span of the SRAMs
+# that the bit crosses, in the load's channel or beside the driver, so that
+# the bit never drops from M5 to M7 between two of them.
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc hold_between_srams {x y x0 x1} {
+  global srams
+  set west {}
+  set east {}
+  foreach sram $srams {
+    lassign $sram sx0 sy0 sx1 sy1
+    if {$y < $sy0 || $y > $sy1 || $sx1 <= min($x0, $x1) || $sx0 >= max($x0, $x1)} continue
+    set west [expr {$west eq "" ? $sx0 : min($west, $sx0)}]
+    set east [expr {$east eq "" ? $sx1 : max($east, $sx1)}]
+  }
+  return [expr {$west ne "" && $x > $west && $x < $east}]
+}
 
 # stations at the plan's positions, one line for each array
 set groups {}
@@ -190,16 +209,16 @@ foreach segment $segments {
       lappend short [format "%s %.1f um on M5 to M7, %.1f planned" [dict get $bit to] $upper [dict get $bit upper_um]]
     }
     # Hold repair names its cells hold*, and now and then uses a buffer.
-    # Over the SRAMs a bit's hold cells stand beside its load.
     foreach repeater $repeaters {
       if {[bus_is_hold_cell $repeater] || [string match hold* [$repeater getName]]} {
         dict set hold_cells $repeater 1
-        if {[dict get $segment upper_um] > 0} {
+        if {[dict get $segment keep] == 1 && [dict get $segment upper_um] > 0} {
+          lassign [bus_end_centre [bus_end [dict get $bit from]]] x0 y0
           lassign [bus_end_centre [bus_end [dict get $bit to]]] x1 y1
           set box [$repeater getBBox]
-          set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x1) + abs(([$box yMin] + [$box yMax]) / 2 - $y1)) / $dbu}]
-          if {$distance > $hold_reach} {
-            lappend far_holds [format "%s %.1f um from %s" [$repeater getName] $distance [dict get $bit to]]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          if {[hold_between_srams $x $y1 $x0 $x1]} {
+            lappend far_holds [format "%s at x %.1f um, short of %s" [$repeater getName] [expr {$x / $dbu}] [dict get $bit to]]
           }
         }
       } else {
@@ -239,9 +258,9 @@ foreach segment $segments {
   }
   judge [expr {[dict size $hold_cells] <= [dict get $segment hold_cells]}] $key "hold cells" "$name hold cells" \
     "[dict size $hold_cells] cells of hold repair, at most [dict get $segment hold_cells]"
-  if {[dict get $segment upper_um] > 0 && [dict size $hold_cells]} {
-    report [expr {[llength $far_holds] == 0}] "$name hold cells beside the load" \
-      "[expr {[dict size $hold_cells] - [llength $far_holds]}] of [dict size $hold_cells] within $hold_reach um of their bit's load[expr {[llength $far_holds] ? ", not [lrange $far_holds 0 1]" : ""}]"
+  if {[dict get $segment keep] == 1 && [dict get $segment upper_um] > 0 && [dict size $hold_cells]} {
+    report [expr {[llength $far_holds] == 0}] "$name hold cells outside the SRAM span" \
+      "[expr {[dict size $hold_cells] - [llength $far_holds]}] of [dict size $hold_cells] outside the span of the SRAMs their bit crosses[expr {[llength $far_holds] ? ", not [lrange $far_holds 0 1]" : ""}]"
   }
 
   set used [lsort -dictionary [dict keys $layers]]

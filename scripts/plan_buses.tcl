@@ -227,7 +227,7 @@ foreach segment $segments {
       utl::error FLW 73 "no chain from $from_spec to $to_spec"
     }
     foreach repeater [lindex $chain 3] {
-      if {![string match pin_buffer_* [$repeater getName]]} {
+      if {![regexp {^(pin_buffer_|pin_delay_)} [$repeater getName]]} {
         dict set repeaters $repeater 1
       }
     }
