@@ -237,6 +237,93 @@ def where(instance):
     return "at ``%s``" % instance
 
 
+def microns(row, path):
+    try:
+        return [float(value) for value in row]
+    except ValueError:
+        raise Unreadable("%s: %s" % (path, "\t".join(row)))
+
+
+def power_pin_table(sources, run, commit):
+    """The supply pins of the final database as straps of one layer at one
+    pitch, each pin the whole of its strap."""
+    rows, path = sources["layout"]
+    supply_nets = sorted({row[1] for row in rows if row[0] == "supply"})
+    need(supply_nets, "%s names no supply" % path)
+    pins = {}
+    shapes = {}
+    for row in rows:
+        if row[0] == "supply_pin":
+            need(len(row) == 7, "%s: %s" % (path, "\t".join(row)))
+            pins.setdefault(row[1], []).append((row[2], *microns(row[3:7], path)))
+        elif row[0] == "supply_shape":
+            need(len(row) == 8, "%s: %s" % (path, "\t".join(row)))
+            shapes.setdefault(row[1], []).append((row[2], *microns(row[4:8], path)))
+
+    straps = {}
+    for net in supply_nets:
+        net_pins = sorted(pins.get(net, []), key=lambda pin: pin[1])
+        need(net_pins, "%s: %s has no pin" % (path, net))
+        for pin in net_pins:
+            need(pin in shapes.get(net, []), "%s: pin of %s on %s at x %.3f to %.3f, y %.3f to %.3f is no shape of the net"
+                 % (path, net, pin[0], pin[1], pin[3], pin[2], pin[4]))
+        layers = {shape[0] for shape in net_pins}
+        need(len(layers) == 1, "%s: %s has pins on %s" % (path, net, " and ".join(sorted(layers))))
+        for shape in shapes.get(net, []):
+            need(shape in net_pins, "%s: shape of %s on %s at x %.3f to %.3f, y %.3f to %.3f is not a pin"
+                 % (path, net, shape[0], shape[1], shape[3], shape[2], shape[4]))
+        widths = {round(pin[3] - pin[1], 3) for pin in net_pins}
+        spans = {(pin[2], pin[4]) for pin in net_pins}
+        need(len(widths) == 1, "%s: %s straps of widths %s um" % (path, net, sorted(widths)))
+        need(len(spans) == 1, "%s: %s straps span %s" % (path, net, sorted(spans)))
+        need(all(pin[4] - pin[2] > pin[3] - pin[1] for pin in net_pins), "%s: %s straps are not vertical" % (path, net))
+        edges = [pin[1] for pin in net_pins]
+        pitches = {round(right - left, 3) for left, right in zip(edges, edges[1:])}
+        need(len(pitches) == 1, "%s: %s straps at x %s, not at one pitch"
+             % (path, net, ", ".join("%.3f" % edge for edge in edges)))
+        straps[net] = (layers.pop(), len(edges), widths.pop(), edges[0], pitches.pop(), spans.pop())
+    counts = {straps[net][1] for net in straps}
+    pitches = {straps[net][4] for net in straps}
+    need(len(counts) == 1 and len(pitches) == 1, "%s: %s" % (path, "; ".join(
+        "%s %d straps every %.3f um" % (net, straps[net][1], straps[net][4]) for net in supply_nets)))
+
+    nets = sorted(supply_nets, key=lambda net: straps[net][3])
+    table = []
+    for net in nets:
+        layer, count, width, first, pitch, span = straps[net]
+        table.append([net, layer, "%d" % count, "%.3f" % width, "%.3f + %.2f n" % (first, pitch),
+                      "%.3f to %.3f" % span])
+    first, second = nets[0], nets[1]
+    gap = straps[second][3] - straps[first][3] - straps[first][2]
+    text = "Power pins of run %s (commit %s), as they stand in the final database:\n\n" % (run, commit)
+    text += write_table(["net", "layer", "straps", "width (um)", "west edges x (um)", "span y (um)"], table)
+    text += ("\nHere n runs from 0 to %d. The %s and %s straps of a pair are %.3f um apart.\n"
+             % (counts.pop() - 1, first, second, gap))
+    text += "\nSource: ``%s``, the pins and the supply nets' shapes on their layer.\n" % path
+    return text
+
+
+def edge_table(sources, run, commit):
+    """Least distance from the die edge of the cells, rows and supply shapes."""
+    rows, path = sources["layout"]
+    kinds = [("cells", "cells (fill and taps included)"), ("rows", "rows"),
+             ("supply", "supply shapes (vias included)")]
+    found = {}
+    for row in rows:
+        if row[0] == "edge_distance":
+            need(len(row) == 5, "%s: %s" % (path, "\t".join(row)))
+            found[row[1]] = (microns(row[2:3], path)[0], row[3], row[4])
+    need(all(kind in found for kind, _ in kinds), "%s: no edge distance for %s"
+         % (path, " and ".join(kind for kind, _ in kinds if kind not in found)))
+    table = [[label, "%.3f" % found[kind][0], found[kind][1], "``%s``" % found[kind][2]] for kind, label in kinds]
+    least = min(found[kind][0] for kind, _ in kinds)
+    text = "Distance from the die edge, run %s (commit %s):\n\n" % (run, commit)
+    text += write_table(["objects", "least (um)", "edge", "nearest"], table)
+    text += ("\nCells, rows and supply shapes stand at least %.2f um from the die edge. Source: ``%s``.\n"
+             % (least, path))
+    return text
+
+
 def clock_table(sources, run, commit):
     report, report_path = sources["signoff"]
     measure, measure_path = sources["measure"]
@@ -493,6 +580,7 @@ def main():
         ("taps", lambda: earliest_sram_tap(sources["final_report"])),
         ("views", lambda: {corner: liberty_views(handoff_dir, corner, supplies(work_dir)) for corner in CORNERS}),
         ("drivers", lambda: {corner: drivers(work_dir, corner) for corner in CORNERS}),
+        ("layout", lambda: (read_rows(os.path.join(work_dir, "database.tsv")), os.path.join(work_dir, "database.tsv"))),
         ("sessions", lambda: {corner: session_figures(os.path.join(work_dir, "figures_%s.tsv" % corner))
                               for corner in CORNERS}),
     ]
@@ -503,7 +591,7 @@ def main():
             failures.append(str(error))
 
     sections = []
-    for writer in (clock_table, power_table, scan_table, sram_table):
+    for writer in (power_pin_table, edge_table, clock_table, power_table, scan_table, sram_table):
         try:
             sections.append(writer(sources, run, commit))
         except Unreadable as error:

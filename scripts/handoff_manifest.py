@@ -78,7 +78,8 @@ def catalogue(environment):
         (r"readback/wrapper_(slow|fast)\.v", "-", "wrapper of the model, read-back data"),
         (r"readback/(?:view|wrapper)_constraints_(slow|fast)\.sdc", "func",
          "functional constraints without driving cells"),
-        (r"readback/(?:database|netlist|netlist_physical)\.tsv", "-", "counts and ports, read-back data"),
+        (r"readback/database\.tsv", "-", "counts, ports, supply pins and shapes, distances from the die edge"),
+        (r"readback/(?:netlist|netlist_physical)\.tsv", "-", "counts and ports, read-back data"),
         (r"readback/figures_(slow|fast)\.tsv", "func", "paths between the clocks, SRAM paths and chain clocks"),
         (r"logs/.*\.log", "-", "session log"),
     ]
