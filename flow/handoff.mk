@@ -17,9 +17,15 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_SDC_func := $(FUNC_SDC)
 HANDOFF_SDC_shift := $(SHIFT_SDC)
 
+# Clock to output is read back at the constraints' 4 fF and at this load in
+# fF: a BUFx4 input (0.53 fF) on about 2.5 um of M4 or M6 (0.19 fF/um), the
+# least that a gate of an abutting instance presents.
+HANDOFF_SMALL_LOAD ?= 1.0
+
 # Each session loads one corner on one thread; up to THREADS run at once.
 HANDOFF_SESSION := THREADS=1 FINAL_ODB=$(FINAL_DIR)/txc.odb FINAL_SPEF=$(FINAL_DIR)/txc.spef \
-  HANDOFF_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK) openroad -exit -no_init -threads 1
+  HANDOFF_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK) HANDOFF_SMALL_LOAD=$(HANDOFF_SMALL_LOAD) \
+  openroad -exit -no_init -threads 1
 
 define handoff_session
 	@echo "handoff: $(1)"
@@ -30,8 +36,16 @@ endef
 HANDOFF_MODELS := txc_slow_early.lib txc_slow_late.lib txc_fast_early.lib txc_fast_late.lib
 $(HANDOFF_DIR)/txc.gds $(HANDOFF_DIR)/txc.v $(HANDOFF_DIR)/txc.spef:
 	cp $(FINAL_DIR)/$(@F) $@
-$(HANDOFF_DIR)/txc.lef $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)):
+$(HANDOFF_DIR)/txc.lef:
 	cp $(VIEWS_DIR)/$(@F) $@
+
+# Both models of a corner are the views stage's late model with every
+# clock-to-output table timed again on the block, at each load of the table:
+# on the earliest path for the early model, on the latest for the late one.
+# The views stage's early model, whose transitions are the late path's, is
+# not handed over.
+$(HANDOFF_DIR)/txc_%_early.lib $(HANDOFF_DIR)/txc_%_late.lib:
+	$(call handoff_session,models-$*,HANDOFF_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(HANDOFF_SESSION) scripts/handoff_models.tcl)
 $(HANDOFF_WORK)/database.tsv:
 	$(call handoff_session,netlist,NETLIST=$(HANDOFF_DIR)/txc_physical.v DUMP=$@ $(HANDOFF_SESSION) scripts/handoff_netlist.tcl)
 $(HANDOFF_DIR)/txc_physical.v: $(HANDOFF_WORK)/database.tsv ;
@@ -70,9 +84,11 @@ $(HANDOFF_WORK)/netlist_physical.tsv: $(HANDOFF_DIR)/txc_physical.v
 $(HANDOFF_WORK)/figures_%.tsv:
 	$(call handoff_session,figures-$*,HANDOFF_CORNER=$* DUMP=$@ $(HANDOFF_SESSION) scripts/handoff_figures.tcl)
 
-# The two sessions of the block's own timing take longest and start first;
-# the others share the remaining places.
-HANDOFF_FILES := $(addprefix $(HANDOFF_WORK)/,block_slow.tsv block_fast.tsv figures_slow.tsv figures_fast.tsv) \
+# The sessions of the block's own timing and of the early models take
+# longest and start first; the others share the remaining places.
+HANDOFF_FILES := $(addprefix $(HANDOFF_WORK)/,block_slow.tsv block_fast.tsv) \
+  $(addprefix $(HANDOFF_DIR)/,txc_slow_early.lib txc_fast_early.lib) \
+  $(addprefix $(HANDOFF_WORK)/,figures_slow.tsv figures_fast.tsv) \
   $(addprefix $(HANDOFF_DIR)/,txc.gds txc.lef txc.v txc.spef $(HANDOFF_MODELS) txc_func.sdc txc_shift.sdc \
     $(BUS_PLAN_HANDOFF) rtl-freeze-pins.csv) \
   $(addprefix $(HANDOFF_WORK)/,database.tsv views_slow.tsv views_fast.tsv netlist.tsv netlist_physical.tsv) \

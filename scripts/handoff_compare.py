@@ -173,7 +173,7 @@ SERVED = {
 }
 
 
-def compare_corner(corner, handoff_dir, work_dir, allowed, supplies, lines, notes, effects, spans):
+def compare_corner(corner, handoff_dir, work_dir, allowed, supplies, lines, notes, effects, spans, output_lines):
     models = {}
     liberty_pins = {}
     for view in VIEWS:
@@ -206,7 +206,7 @@ def compare_corner(corner, handoff_dir, work_dir, allowed, supplies, lines, note
 
     timing = {}
     for row in block[1:-1]:
-        timing[tuple(row[0:4])] = [number(value) for value in row[4:7]]
+        timing[tuple(row[0:4])] = [number(value) for value in row[4:8]]
 
     # arcs of the models against the block without derates
     judged = {}
@@ -307,7 +307,71 @@ def compare_corner(corner, handoff_dir, work_dir, allowed, supplies, lines, note
         notes.append("%s: not compared, in no group: %s" % (corner, " ".join(ungrouped)))
     for line in beyond:
         fail(line)
+    compare_outputs(corner, dump, timing, output_lines)
     return dump
+
+
+# load of each comparison and the block's column at it
+OUTPUT_LOADS = {"constraints": 0, "small": 3}
+
+
+def compare_outputs(corner, dump, timing, output_lines):
+    """Delay and transition of every clock-to-output arc of both models, as
+    the timer takes them at each load, against the block at the same load."""
+    loads = {row[1]: row[2] for row in dump if row[0] == "load"}
+    if sorted(loads) != sorted(OUTPUT_LOADS):
+        fail("%s: the read-back gives the loads %s" % (corner, " ".join(sorted(loads)) or "none"))
+        return
+    found = {}
+    seen = set()
+    for row in dump:
+        if row[0] != "output":
+            continue
+        load, pin, check, transition, related = row[1:6]
+        if load not in OUTPUT_LOADS:
+            fail("%s: output row at an unknown load %s" % (corner, load))
+            continue
+        try:
+            delays = {"early": float(row[6]), "late": float(row[7])}
+            slews = {"early": float(row[8]), "late": float(row[9])}
+        except (IndexError, ValueError):
+            fail("%s: output row %s" % (corner, " ".join(row)))
+            continue
+        seen.add((load, pin, check, transition, related))
+        for view in VIEWS:
+            suffix = "_early" if view == "early" else ""
+            for quantity, model_value, block_check in (
+                    ("delay", delays[view], check + suffix),
+                    ("transition", slews[view], check + suffix + "_transition")):
+                key = (pin, block_check, transition, related)
+                value = timing.get(key, [None] * 4)[OUTPUT_LOADS[load]]
+                if value is None:
+                    fail("%s %s %s at the %s load: %s %s against %s has no counterpart in the block's timing"
+                         % (corner, view, quantity, load, pin, transition, related))
+                    continue
+                found.setdefault((view, load, quantity), []).append(
+                    ((pin, transition, related), model_value, value, model_value - value))
+    for pin, check, transition, related in timing:
+        if check == "clock_to_output":
+            for load in OUTPUT_LOADS:
+                if (load, pin, check, transition, related) not in seen:
+                    fail("%s: no output row at the %s load for %s %s against %s" % (corner, load, pin, transition, related))
+    for view in VIEWS:
+        for load in OUTPUT_LOADS:
+            for quantity in ("delay", "transition"):
+                entries = found.get((view, load, quantity), [])
+                if not entries:
+                    fail("%s %s: no %s compared at the %s load" % (corner, view, quantity, load))
+                    continue
+                worst = max(entries, key=lambda entry: abs(entry[3]))
+                over = [entry for entry in entries if abs(entry[3]) > TOLERANCE_PS]
+                output_lines.append("  %-6s %-5s %-11s %5s %-10s %5d %10.4f   %-28s %4d"
+                                    % (corner, view, load, loads[load], quantity, len(entries), worst[3],
+                                       "%s %s %s" % worst[0], len(over)))
+                for (pin, transition, related), model_value, value, difference in over:
+                    fail("%s %s %s at %s fF, %s %s against %s: model %.2f, block %.2f, difference %+.2f"
+                         % (corner, view, quantity, loads[load], pin, transition, related, model_value, value,
+                            difference))
 
 
 def pin_set(rows, kind, supplies):
@@ -376,6 +440,7 @@ def main():
     notes = []
     effects = []
     spans = []
+    output_lines = []
     views = []
 
     # netlists, abstract and parasitics against the database
@@ -385,7 +450,8 @@ def main():
     supplies = {row[1] for row in database or [] if row[0] == "supply"}
     dumps = {}
     for corner in CORNERS:
-        dumps[corner] = compare_corner(corner, handoff_dir, work_dir, allowed, supplies, lines, notes, effects, spans)
+        dumps[corner] = compare_corner(corner, handoff_dir, work_dir, allowed, supplies, lines, notes, effects, spans,
+                                       output_lines)
     if database:
         ports = pin_set(database, "port", supplies)
         instances = int(value_of(database, "instances")[0])
@@ -441,6 +507,14 @@ def main():
                      % TOLERANCE_PS)
         record.write("  corner model group    pins   arcs    worst diff   at                                 over\n")
         record.write("\n".join(lines) + "\n")
+
+        record.write("\nClock to output of each model against the block at two loads (ps): the delay and the\n"
+                     "output's transition, the early model's against the block's earliest path and the pin's\n"
+                     "least transition, the late model's against its latest path and the pin's greatest\n"
+                     "transition. The block is timed with the same load on every output, as above. Limit %.1f ps.\n\n"
+                     % TOLERANCE_PS)
+        record.write("  corner model load        fF    quantity    arcs worst diff   at                           over\n")
+        record.write("\n".join(output_lines) + "\n")
 
         record.write("\nClock to output of the models at the constraints' load (ps): the earliest arc of the early\n"
                      "model, the latest of the late model, and the largest difference between the two at one pin.\n\n")

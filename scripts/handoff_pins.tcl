@@ -1,7 +1,8 @@
 # The block's own timing at its ports, in the terms of its Liberty models, at
 # one corner. The constraints are those the models were written from, taken as
-# they stand, then without their derates as write_timing_model takes them,
-# then without derates but with the driving cells put back.
+# they stand, then without their derates as write_timing_model takes them, at
+# their own output load and at HANDOFF_SMALL_LOAD (fF), then without derates
+# but with the driving cells put back.
 source flow/common.tcl
 source scripts/handoff_corner.tcl
 
@@ -72,12 +73,16 @@ proc input_checks {port found_name} {
   }
 }
 
-# latest arrival at the output after the launching edge, and the earliest
+# Latest arrival at the output after the launching edge, and the earliest,
+# each with the pin's transition on that side. The transition is the pin's,
+# not the path's, as the timer keeps one a side.
 proc output_delays {port found_name} {
   upvar $found_name found
   set name [get_full_name $port]
+  set pin [sta::get_port_pin $port]
   foreach transition {rise fall} {
     foreach {side check} {max clock_to_output min clock_to_output_early} {
+      set slew [expr {[get_property $pin slew_${side}_$transition] * 1e-12}]
       foreach path_end [sta::find_timing_paths -${transition}_to $port -path_delay $side \
                           -group_path_count 1000 -endpoint_path_count 1] {
         set clock [get_property $path_end startpoint_clock]
@@ -86,19 +91,27 @@ proc output_delays {port found_name} {
         if {![dict exists $found $key] || [tcl::mathfunc::$side $value [dict get $found $key]] == $value} {
           dict set found $key $value
         }
+        dict set found [list $name ${check}_transition $transition [lindex $key 3]] $slew
       }
     }
   }
 }
 
-proc measure {} {
+# Pin properties are not brought up to date by themselves after a change of
+# load, so both sides are timed first.
+proc measure {{outputs_only 0}} {
   global inputs outputs
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
   set found {}
-  foreach port $inputs {
-    input_checks $port found
-  }
   foreach port $outputs {
     output_delays $port found
+  }
+  if {$outputs_only} {
+    return $found
+  }
+  foreach port $inputs {
+    input_checks $port found
   }
   dict for {key value} [clock_insertion_delays] {
     dict set found $key $value
@@ -109,6 +122,22 @@ proc measure {} {
 set derated [measure]
 unset_timing_derate
 set plain [measure]
+
+# outputs at the small load, then the constraints' loads again
+set small_load $::env(HANDOFF_SMALL_LOAD)
+set_load $small_load $outputs
+read_spef $::env(FINAL_SPEF)
+set small [measure 1]
+set source [open $work_dir/view_constraints_$corner.sdc]
+set loads [lsearch -all -inline -glob [split [read $source] \n] "set_load *"]
+close $source
+if {![llength $loads]} {
+  utl::error FLW 116 "view_constraints_$corner.sdc sets no output load"
+}
+foreach line $loads {
+  uplevel #0 $line
+}
+
 foreach line $driving_cells {
   uplevel #0 $line
 }
@@ -117,10 +146,10 @@ set driven [measure]
 
 set path $work_dir/block_$corner.tsv
 set channel [open $path.new w]
-puts $channel "pin\tcheck\ttransition\trelated\tplain_ps\tderated_ps\tdriven_ps"
+puts $channel "pin\tcheck\ttransition\trelated\tplain_ps\tderated_ps\tdriven_ps\tsmall_load_ps"
 dict for {key value} $plain {
   set row [concat $key [ps $value]]
-  foreach other [list $derated $driven] {
+  foreach other [list $derated $driven $small] {
     lappend row [expr {[dict exists $other $key] ? [ps [dict get $other $key]] : "-"}]
   }
   puts $channel [join $row \t]

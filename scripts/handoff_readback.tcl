@@ -162,6 +162,53 @@ foreach pin [get_pins u_txc/*] {
   }
 }
 
+# Every clock-to-output arc of both models with the output's transition, at
+# the constraints' load and at HANDOFF_SMALL_LOAD (fF). Pin properties are not
+# brought up to date by themselves after a change of load, so both sides are
+# timed first.
+proc emit_outputs {load_name} {
+  global scene
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  foreach pin [get_pins u_txc/*] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    foreach vertex [$pin vertices] {
+      set edges [$vertex in_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] ne "Reg Clk to Q"} {
+          continue
+        }
+        foreach arc [$edge timing_arcs] {
+          set transition [$arc to_edge_name]
+          set check [expr {[$arc from_edge_name] eq "rise" ? "clock_to_output" : "clock_to_output_falling"}]
+          set values [lmap side {min max} { format %.4f [expr {[$edge arc_delay $arc $scene $side] * 1e12}] }]
+          foreach side {min max} {
+            lappend values [format %.4f [get_property $pin slew_${side}_$transition]]
+          }
+          emit output $load_name [local_name $pin] $check $transition [local_name [$edge from_pin]] {*}$values
+        }
+      }
+      $edges finish
+    }
+  }
+}
+
+set source [open $work_dir/wrapper_constraints_$corner.sdc]
+set loads [regexp -all -inline -line {^set_load (\S+) \[all_outputs\]$} [read $source]]
+close $source
+if {[llength $loads] != 2} {
+  utl::error FLW 117 "wrapper_constraints_$corner.sdc sets no single load on all outputs"
+}
+emit load constraints [lindex $loads 1]
+emit_outputs constraints
+set small_load $::env(HANDOFF_SMALL_LOAD)
+set_load $small_load [all_outputs]
+emit load small $small_load
+emit_outputs small
+
 # The driving cells' own delay into the clock pins, which the top adds to
 # the model's insertion delay.
 foreach line $driving_cells {
