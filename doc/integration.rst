@@ -9,12 +9,11 @@ edge. Port and register behaviour is given in *Bastidon-TXC interface*, and the
 design behind it in *Bastidon-TXC specification*.
 
 Figures that a new run of the block can change are kept in the tables below,
-each named with the run that gave it. The clock, power, scan chain, SRAM
-slack and margin tables are those of release 1.2's layout (run release-1.2,
-record *Release 1.2*), written by ``make handoff`` into
-``build/handoff/integration_figures.rst``. The power pins and the keep-out
-from the die edge are given as run closure-1 left them and were not measured
-again. SS is 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C.
+each named with the run that gave it. The power pin, edge distance, clock,
+power, scan chain, SRAM slack and margin tables are those of release 1.2's
+layout (run release-1.2, record *Release 1.2*), written by ``make handoff``
+into ``build/handoff/integration_figures.rst``. SS is 0.63 V and 100 C, TT
+0.7 V and 25 C, FF 0.77 V and 0 C.
 
 Outline and placement
 ---------------------
@@ -88,15 +87,17 @@ Power pins
 
 ``VDD`` and ``VSS`` are brought out on M9 only, as vertical straps across the
 core from south to north. The grid script places them from the core outline, so
-they stay where they are while the outline is frozen. The table gives them as
-they stand in the final database of run closure-1.
+they stay where they are while the outline is frozen. Each pin is the whole of
+its strap.
 
-=====  =====  ======  ==========  ======================  ==================
-net    layer  straps  width (um)  west edges x (um)       span y (um)
-=====  =====  ======  ==========  ======================  ==================
-VSS    M9     12      1.600       3.280 + 19.44 n         1.071 to 102.080
-VDD    M9     12      1.600       6.880 + 19.44 n         1.071 to 101.799
-=====  =====  ======  ==========  ======================  ==================
+Power pins of run release-1.2, as they stand in the final database:
+
+===  =====  ======  ==========  =================  ================
+net  layer  straps  width (um)  west edges x (um)  span y (um)
+===  =====  ======  ==========  =================  ================
+VSS  M9     12      1.600       3.280 + 19.44 n    1.071 to 102.080
+VDD  M9     12      1.600       6.880 + 19.44 n    1.071 to 101.799
+===  =====  ======  ==========  =================  ================
 
 Here n runs from 0 to 11. Each net repeats every 19.44 um, and the VSS and VDD
 straps of a pair are 2.0 um apart. Below them the block has its own M8 straps
@@ -120,9 +121,19 @@ an instance. The only layer that the block leaves free is the kit's top layer,
 Pad, which the chip's grid needs for the M9 pins.
 
 Inside the outline, cells, rows and supply shapes stand at least 0.79 um from
-the die edge (final database of run closure-1), and only the signal pins
-reach it, so the block needs no placement halo of its own. Around each instance
-the chip must allow for the following:
+the die edge, and only the signal pins reach it, so the block needs no
+placement halo of its own. The nearest of each kind in the final database of
+run release-1.2:
+
+==============================  ==========  =====  ==================
+objects                         least (um)  edge   nearest
+==============================  ==========  =====  ==================
+cells (fill and taps included)  1.080       north  ``input2798``
+rows                            1.080       west   ``ROW_1_1``
+supply shapes (vias included)   0.790       north  a ``VSS`` M9 strap
+==============================  ==========  =====  ==================
+
+Around each instance the chip must allow for the following:
 
 * The client and mapper buses leave the west and east edges on M4 and M6,
   which are both horizontal, so each bit runs straight out of its pin on its
@@ -263,46 +274,83 @@ analysis and the late one for setup. In OpenSTA that is
 defines several corners. Either model read alone gives one side of the
 block only.
 
-=========================  ==============================  ==============================
-arcs                       early model                     late model
-=========================  ==============================  ==============================
-clock to output            earliest arrival at the output  latest arrival at the output
-setup and hold at inputs   the block's setup and hold      the same values
-clock tree paths           minimum and maximum             the same values
-=========================  ==============================  ==============================
+=========================  ===============================  ===============================
+arcs                       early model                      late model
+=========================  ===============================  ===============================
+clock to output            earliest arrival and least       latest arrival and greatest
+                           transition at the output         transition at the output
+setup and hold at inputs   the block's setup and hold       the same values
+clock tree paths           minimum and maximum              the same values
+=========================  ===============================  ===============================
 
-The late model is written by OpenROAD's ``write_timing_model`` from the final
-database, its SPEF and the functional constraints without their driving
-cells, so that every arc starts or ends at a pin. It gives each input one
-setup and one hold value against its clock, the largest over the registers
-that the input reaches, independent of the input transition. It gives each
-output one clock-to-output arc, a table over the output load built from the
-output driver's own table and set by the latest path to the output only,
+Both models start from OpenROAD's ``write_timing_model``, run by the views
+stage on the final database, its SPEF and the functional constraints without
+their driving cells, so that every arc starts or ends at a pin. It gives
+each input one setup and one hold value against its clock, the largest over
+the registers that the input reaches, independent of the input transition,
 and each clock pin a minimum and a maximum clock tree path. It sets the
-constraints' derates, port delays, port loads and clock latencies aside, and
-it has no option for an early clock-to-output. The early model is therefore
-the late model with each clock-to-output table moved by the output's
-earliest less its latest arrival, both timed in the same session without
-derates at the constraints' load. Its output transitions are those of the
-late model. A Liberty arc holds only one delay table for each edge, so one
-model cannot carry both sides without two parallel arcs on every output,
-which tools read differently.
+constraints' derates, port delays, port loads and clock latencies aside. Its
+clock-to-output arcs follow the latest path only, and their tables are built
+from the output buffer's own table at a lumped load, so they leave out the
+wire between the buffer and the pin.
+
+``make handoff`` therefore writes every clock-to-output table of both models
+again from the block itself. At each load of the tables' index (1.44 to
+92.16 fF) every output is given that load less its own capacitance in the
+model, which the timer adds back, and the block is timed on the final
+database and its SPEF without derates or driving cells. The early model takes
+the earliest arrival at the output after the launching edge and the
+output's least transition, the late model the latest arrival and the
+greatest transition. The other arcs and every pin capacitance are
+``write_timing_model``'s in both models. A Liberty arc holds only one delay
+table for each edge, so one model cannot carry both sides without two
+parallel arcs on every output, which tools read differently.
+
+At the index loads up to 5.76 fF, which bracket the 4 fF that an output may
+drive, the late tables differ from ``write_timing_model``'s by under 0.8 ps in
+delay and 2.2 ps in transition. At the largest load the wire shows. At
+92.16 fF the late arcs of release 1.2 are 5.5 to 12.1 ps later and their
+transitions 21 to 52 ps longer than ``write_timing_model`` gave, at SS and FF.
+Those rows lie far outside the load that the block allows.
 
 Even without derates an output's early arc can lie well before its late arc.
 The kit's cells give their inputs a capacitance range, and the timer takes
 its low end on early paths. ``s_axi_awready``, which comes from one register
-through an inverter and a buffer, therefore rises 27.5 ps sooner on its early
-path than on its late one at SS.
+through an inverter and a buffer, therefore rises 26.8 ps sooner on its early
+path than on its late one at SS (release 1.2, 4 fF).
 
 ``make handoff`` reads each corner's pair of models back in a fresh session
 with ``read_liberty -min`` and ``-max`` and instantiates the cell under a
-wrapper. It holds every early clock-to-output arc to the block's earliest
-clock to output, every late one to its latest, and the setup, hold and clock
-tree paths of both models to the block's, all without derates or driving
-cells and at the constraints' load, within 1 ps. An arc that is in a model's
-file but not in the timer, or the reverse, also fails it. Note that OpenSTA,
-given an early model that lacks an arc of the late one, only warns
-(STA-1111) and times the early side on the late arc.
+wrapper. It holds the setup, hold and clock tree paths of both models to the
+block's at the constraints' load. For every clock-to-output arc it compares
+the delay and the output's transition at two loads, the constraints' 4 fF
+and 1 fF, which is a BUFx4 input (0.53 fF) on about 2.5 um of M4 or M6 wire
+and so the least load that a chip presents. At 1 fF the timer extrapolates
+below the tables' first load, as it does for the kit's cells. The early
+model is held to the block's earliest path and the output's least
+transition, the late model to the latest path and the greatest transition.
+The block is timed on the final database and its SPEF with the same load on
+every output, without derates or driving cells, and every difference must
+stay within 1 ps. An arc that is in a model's file but not in the timer, or
+the reverse, also fails it. Note that OpenSTA, given an early model that
+lacks an arc of the late one, only warns (STA-1111) and times the early side
+on the late arc.
+
+Read-back of run release-1.2, largest difference between model and block
+over all 1,234 clock-to-output arcs of a model, in ps:
+
+======  =====  ========  ===============  ===============
+corner  model  load      delay            transition
+======  =====  ========  ===============  ===============
+SS      early  4 fF      +0.39            +0.80
+SS      early  1 fF      +0.44            +0.83
+SS      late   4 fF      +0.39            +0.81
+SS      late   1 fF      +0.44            +0.83
+FF      early  4 fF      +0.18            +0.35
+FF      early  1 fF      +0.21            +0.39
+FF      late   4 fF      +0.18            +0.35
+FF      late   1 fF      +0.21            +0.39
+======  =====  ========  ===============  ===============
 
 The models still leave out the following, and the chip must make up for each.
 
@@ -338,9 +386,9 @@ mapper requests ``m0_req m1_req``            21.7     12.8     21.6      12.8
 AXI inputs ``s_axi_``                        25.1     14.1     25.0      13.8
 ``rst_n`` and ``axi_rst_n``                  22.0     12.3     22.1      12.5
 ``scan_in``                                  21.9     12.9     22.6      13.2
-mapper outputs                               18.6     11.2     17.3      10.3
-AXI outputs                                  22.2     12.6     21.1      11.7
-``scan_out``                                 26.8     16.4     25.6      15.5
+mapper outputs                               18.4     10.9     17.6      10.6
+AXI outputs                                  22.1     12.4     21.3      11.9
+``scan_out``                                 26.7     16.2     25.7      15.7
 clock tree paths of ``clk`` and ``axi_clk``  18.0     10.2     13.0      7.5
 ===========================================  =======  =======  ========  ========
 
