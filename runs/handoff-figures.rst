@@ -138,3 +138,54 @@ about 25 ps and 1 ps, the 15.0 fF of wire on ``clk`` (more than release
 1.1's whole 14.5 fF pin), the power pins table and the worst hold path under
 SRAM timing. The notes' tables were not changed. Sign-off was not run, since
 the layout is release 1.1's.
+
+Power pins and edge distances
+-----------------------------
+
+The notes' power pin table and the 0.79 um from the die edge still gave
+run closure-1's final database. Commit 56dc237 makes the hand-off's netlist
+session write every supply pin, the supply nets' shapes on the pins' layer
+and the least distance from the die edge of the cells, the rows and the
+supply shapes, vias included, into ``readback/database.tsv``.
+``handoff_figures.py`` writes both tables from it. It fails where a pin is
+not a shape of its net, a shape on the pins' layer is not a pin, a net has
+pins on two layers, or a net's straps differ in width, span or pitch, and
+where the two nets differ in count or pitch.
+
+In run release-1.2 (see record *Early and late timing models*, section Run
+release-1.2, hand-off) the tables read::
+
+  VSS  M9     12      1.600       3.280 + 19.44 n    1.071 to 102.080
+  VDD  M9     12      1.600       6.880 + 19.44 n    1.071 to 101.799
+
+  cells (fill and taps included)  1.080       north  ``input2798``
+  rows                            1.080       west   ``ROW_1_1``
+  supply shapes (vias included)   0.790       north  ``VSS M9``
+
+These are closure-1's figures, since the grid script places the straps
+from the frozen outline. The VSS straps reach 0.79 um from the north edge
+and every cell and row stands on the core, 1.08 um inside.
+
+The measurement failing on a bad input
+--------------------------------------
+
+In a copy of the final database one VDD M9 strap (x 104.080) was removed
+with ``odb::dbSBox_destroy``, its pin left in place. The netlist session was
+run on it into a copy of the hand-off, and the figures generator on that
+copy::
+
+  FINAL_ODB=/tmp/h6/bad/txc_no_strap.odb NETLIST=/tmp/h6/phys.v DUMP=/tmp/h6/bad/database.tsv openroad -exit -no_init -threads 1 scripts/handoff_netlist.tcl
+  cp /tmp/h6/bad/database.tsv /tmp/h6/bad/handoff/readback/database.tsv
+  FLOW_DIR=build/flow SIGNOFF_REPORT=build/signoff/txc/report.json OWN_CHECK_DIR=build/own_checks SHIFT_SDC=constraints/shift.sdc python3 scripts/handoff_figures.py /tmp/h6/bad/handoff /tmp/h6/bad/handoff/readback release-1.2 2079e07566c1423b04ce12c2048798b1e72b36ce
+
+It printed the following and exited 1, with no file written::
+
+  FAIL figures: /tmp/h6/bad/handoff/readback/database.tsv: pin of VDD on M9 at x 104.080 to 105.680, y 1.071 to 101.799 is no shape of the net
+  figures: fail, /tmp/h6/bad/handoff/integration_figures.rst not written
+
+With ``database.tsv`` removed from the copy it failed on ``missing
+/tmp/h6/bad/handoff/readback/database.tsv``, and the power pin, edge and
+clock tables were not written. Removing the strap together with its pin
+box alone was not tried. The database holds all twelve boxes of a net in
+one pin, and removing that pin takes every box of the net with it.
+

@@ -145,3 +145,114 @@ only, not along the rest of the load tables. The early models' output
 transitions are the late paths' and are not compared. The models were read
 only by OpenROAD's OpenSTA, not by another timer, and no chip was timed with
 them. Sign-off was not run again, since the layout is release 1.1's.
+
+Transitions and a second load
+-----------------------------
+
+The early models' output transitions were the late paths', and the
+read-back held the clock-to-output arcs at the constraints' 4 fF only,
+although the integration notes allow any load up to 4 fF. The read-back
+now compares the delay and the output transition of every clock-to-output
+arc of both models with the block, at 4 fF and at 1 fF. The small load is a
+BUFx4 input (0.53 fF) on about 2.5 um of M4 or M6 (0.19 fF/um), the least
+that a chip presents, and lies below the tables' first load of 1.44 fF, so
+the timer's extrapolation is judged too. The block is timed on the final
+database and SPEF with that load on every output, without derates or
+driving cells (``handoff_pins.tcl``, column ``small_load_ps``). The early
+model is held to the earliest arrival and the pin's least transition, the
+late model to the latest arrival and the greatest transition. The limit
+stays 1 ps.
+
+Run with only the early tables timed again, the comparison failed on
+``write_timing_model``'s own late model, 8 arcs at SS and 4 fF::
+
+  FAIL slow late transition at 4 fF, m0_valid fall against clk: model 23.44, block 24.72, difference -1.28
+
+Its tables come from the output buffer's own table at a lumped load and
+leave out the wire between the buffer and the pin. Commit 7cf7e84 therefore
+writes the clock-to-output tables of both models in the hand-off
+(``scripts/handoff_models.tcl``, one session a corner). At each of the seven
+loads of the index every output is given the load less its capacitance in
+the model, the SPEF is read again and the block is timed without derates.
+The early model takes the earliest arrival and the least transition, the
+late model the latest arrival and the greatest transition. Setup, hold,
+clock tree paths and pin capacitances stay ``write_timing_model``'s. The
+views stage still writes its own early model by the old shift, and the
+hand-off no longer takes it.
+
+Against ``write_timing_model``'s late model, the timed late tables differ by
+under 0.8 ps in delay and 2.2 ps in transition up to 5.76 fF. At 92.16 fF
+they are 5.5 to 12.1 ps later and 21 to 52 ps slower (SS and FF), the wire
+that the old tables left out. The early arcs lie 9.1 to 27.1 ps before the
+late ones at SS and 4.6 to 14.4 ps at FF at every load. The early
+transitions are up to 1.1 ps shorter than the late ones, and nowhere more
+than 0.21 ps longer.
+
+Run release-1.2, hand-off
+-------------------------
+
+On the clone's build of release 1.2, at commit 7cf7e84 (run on the working
+tree that it holds), ``make handoff THREADS=4 RUN=release-1.2`` took 398 s
+and wrote 62 files (58 before: the two timing sessions' constraints and
+logs). The two model sessions took about 2.5 minutes each. It ended::
+
+  readback: pass (build/handoff/readback.txt)
+  figures: pass (build/handoff/integration_figures.rst)
+  handoff: build/handoff, 398 s, exit 0
+
+Largest difference of model less block over the 1,234 clock-to-output arcs
+of a model, in ps, none over the limit:
+
+======  =====  ======  ==============================  ==============================
+corner  model  load    delay                           transition
+======  =====  ======  ==============================  ==============================
+SS      early  4 fF    +0.39 (``m1_mark[0]`` rise)     +0.80 (``s_axi_rdata[0]`` rise)
+SS      early  1 fF    +0.44 (``m1_mark[0]`` rise)     +0.83 (``m1_mark[0]`` rise)
+SS      late   4 fF    +0.39 (``m1_mark[0]`` rise)     +0.81 (``s_axi_rdata[0]`` rise)
+SS      late   1 fF    +0.44 (``m1_mark[0]`` rise)     +0.83 (``m1_mark[0]`` rise)
+FF      early  4 fF    +0.18 (``m1_mark[0]`` rise)     +0.35 (``m1_mark[0]`` rise)
+FF      early  1 fF    +0.21 (``m1_mark[0]`` rise)     +0.39 (``m1_mark[0]`` rise)
+FF      late   4 fF    +0.18 (``m1_mark[0]`` rise)     +0.35 (``m1_mark[0]`` rise)
+FF      late   1 fF    +0.21 (``m1_mark[0]`` rise)     +0.39 (``m1_mark[0]`` rise)
+======  =====  ======  ==============================  ==============================
+
+The setup, hold and clock tree groups are as before (within 0.0002 ps). The
+output margins of the notes moved by up to 0.3 ps (mapper early 17.3 to
+17.6 ps at SS), since the early arcs now come from the timed tables.
+
+The read-back on the old early models
+-------------------------------------
+
+The views stage's early models are the old method's: the late model moved
+by earliest less latest arrival, with the late transitions. In a copy of the
+hand-off they replaced the new early models, and the read-back sessions and
+the comparison were run again::
+
+  cp -a build/handoff /tmp/h6/old/handoff
+  cp build/flow/views/txc_slow_early.lib build/flow/views/txc_fast_early.lib /tmp/h6/old/handoff/
+  rm /tmp/h6/old/handoff/readback/views_*.tsv
+  make -j2 THREADS=2 HANDOFF_DIR=/tmp/h6/old/handoff /tmp/h6/old/handoff/readback/views_slow.tsv /tmp/h6/old/handoff/readback/views_fast.tsv
+  python3 scripts/handoff_compare.py /tmp/h6/old/handoff /tmp/h6/old/handoff/readback signoff/txc.toml release-1.2-old-early $(git rev-parse HEAD)
+
+It printed ``readback: fail (/tmp/h6/old/handoff/readback.txt)`` and exited
+1, with 12 ``FAIL`` lines, all on the early transitions at SS: 8 at 4 fF
+(worst ``m0_valid`` fall, -1.27 ps) and 4 at 1 fF on ``s_axi_arready`` and
+``s_axi_awready``, for example::
+
+  FAIL slow early transition at 1.0 fF, s_axi_awready rise against axi_clk: model 15.75, block 14.27, difference +1.48
+
+The old early delays stayed within 0.35 ps at both loads, and at FF its
+transitions within 0.99 ps.
+
+Not checked
+~~~~~~~~~~~
+
+The old method fails by at most 0.48 ps beyond the limit, so a smaller
+error in transition would pass. Loads between the two compared, and the
+table rows above 5.76 fF, are not read back. The slew at an output is the
+pin's on each side, not that of each clock's path, since the timer keeps one
+a side. The models were read only by OpenROAD's OpenSTA, and no chip was
+timed with them. Sign-off was not run again, since the layout is release
+1.2's. The views stage's early models, no longer handed over, are still
+written.
+
