@@ -169,8 +169,12 @@ utl::info FLW 79 "$level_buffers level station registers have their side loads b
 # value is the functional constraints' own.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-bus_keep_nets setup
+# the plan's pins have their buffers, and buffer_ports skips don't-touch nets
+foreach end [pin_segment_ends] {
+  [[bus_end [lindex $end 0]] getNet] setDoNotTouch 1
+}
 buffer_ports -inputs -outputs
+bus_keep_nets setup
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect

@@ -513,6 +513,43 @@ proc place_chain_logic {} {
       logic_place $inst [expr {$band_start - $halo_x - 2.0 - 10.0 * $flop}] [expr {$level_y - $side * 0.54}] \
         "level,$port,level station to fill engine"
     }
+
+    # Read data gates just east of each SRAM, level with its read pin on
+    # the SRAM's west edge, so that the bit crosses its own SRAM and those
+    # east of it in one line. Left to the placer, gates that share a select
+    # net drifted toward the select's other loads: in run bus-plan-12 the
+    # gate of column 1's bit 0 stood in column 6's channel above the SRAM
+    # row, and 72 um of the bit ran on M4.
+    for {set column 0} {$column < 8} {incr column} {
+      set sram_east [station_um [[[station_sram $port $column] getBBox] xMax]]
+      for {set bit 0} {$bit < 34} {incr bit} {
+        set pin [[station_sram $port $column] findITerm "rd_out\[$bit\]"]
+        set station [station_inst "u_port$port.u_read.station1_data_q\[[expr {34 * $column + $bit}]\]_reg"]
+        lassign [station_box_centre [$pin getBBox]] - pin_y
+        foreach inst [dict keys [chain_logic [list $pin] [list [$station findITerm D]]]] {
+          logic_place $inst [expr {$sram_east + $halo_x + 0.3}] $pin_y "read,$port,SRAM to read station 1"
+        }
+      }
+    }
+
+    # Read data gates between read station 2 and the output register, on
+    # the output register's row. Left to the placer, one stood a row off
+    # and its bit ran 16% over plan (run bus-plan-12).
+    for {set bit 0} {$bit < 272} {incr bit} {
+      set column [expr {$bit / 34}]
+      set index [expr {$bit % 34}]
+      set output [expr {$index < 33 ? "u_port$port.u_read.output_entry_q\[[expr {33 * $column + $index}]\]_reg"
+                                     : "u_port$port.u_read.output_parity_q\[$column\]_reg"}]
+      set station [station_inst "u_port$port.u_read.station2_data_q\[$bit\]_reg"]
+      set register [station_inst $output]
+      set west [station_um [[$station getBBox] xMax]]
+      set east [station_um [[$register getBBox] xMin]]
+      lassign [station_box_centre [$register getBBox]] - row_y
+      foreach inst [dict keys [chain_logic [list [bus_end "u_port$port.u_read.station2_data_q\[$bit\]_reg/*"]] \
+          [list [$register findITerm D]]]] {
+        logic_place $inst [expr {($west + $east) / 2.0}] $row_y "read,$port,read station 2 to output register"
+      }
+    }
   }
   place_pin_cells
   return [llength $logic_placed]
@@ -694,12 +731,12 @@ proc pack_pin_chain {chain} {
 # Hold repair puts delay cells on the input chains, now and then on an
 # output chain, and on entry bits whose column clocks late. Each new one is
 # placed and fixed here. A pin chain's movable cells are packed again in
-# chain order from the pin, so that the bit still runs straight. An entry
+# chain order, so that the bit still runs straight. An entry
 # bit's delay cell stands beside its load in the column's channel, so that
 # the bit stays on M5 to M7 over the SRAMs; left to the legalizer, those of
 # run bus-plan-10 stood in column 2's channel for bits to column 5, and two
 # bits a port dropped to M1 there. A hold buffer that also drives a side
-# load, such as a scan link, stays where repair put it.
+# load, such as a scan link, stands beside the bit's driver instead.
 proc place_pin_hold_cells {} {
   set block [ord::get_db_block]
   set ::bus_manhattan_only 1
@@ -733,21 +770,27 @@ proc place_pin_hold_cells {} {
       utl::error FLW 84 "no chain between [bus_end_name $from] and [bus_end_name $to]"
     }
     set cells [lmap load [lrange [lindex $chain 4] 0 end-1] { $load getInst }]
-    set new {}
-    foreach inst $cells next [concat [lrange $cells 1 end] [list [$to getInst]]] {
+    set load_side {}
+    set driver_side {}
+    foreach inst $cells previous [concat [list [$from getInst]] [lrange $cells 0 end-1]] \
+        next [concat [lrange $cells 1 end] [list [$to getInst]]] {
       if {![bus_is_hold_cell $inst] && ![string match hold* [$inst getName]]} continue
       if {[$inst getPlacementStatus] eq "FIRM"} continue
       set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
         expr {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" ? $iterm : [continue]} }]
-      if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ne $next} continue
-      lappend new [list $inst $next]
+      if {[llength $loads] == 1 && [[lindex $loads 0] getInst] eq $next} {
+        lappend load_side [list $inst $next]
+      } else {
+        lappend driver_side [list $inst $previous]
+      }
     }
+    set new [concat [lreverse $load_side] $driver_side]
     if {![llength $new]} continue
     incr count [llength $new]
     foreach pair $new {
       [lindex $pair 0] setPlacementStatus UNPLACED
     }
-    lappend entry_chains [lreverse $new]
+    lappend entry_chains $new
   }
   unset ::bus_manhattan_only
   unset -nocomplain ::bus_length_cache
