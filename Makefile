@@ -128,7 +128,7 @@ cts: $(FLOW_DIR)/cts/txc.odb
 # global and detailed routing
 $(FLOW_DIR)/route/inputs.sha256: $(FLOW_DIR)/cts/txc.odb FORCE
 	$(call content_stamp,$< flow/route.tcl $(OPENROAD_CORNERS),\
-	  $(VT_LIST) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SRAM_HOLD_MARGIN) $(MACRO_HALO))
+	  $(VT_LIST) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SRAM_HOLD_MARGIN))
 $(FLOW_DIR)/route/txc.odb: $(FLOW_DIR)/route/inputs.sha256
 	$(call run_stage,route,CTS_ODB=$(FLOW_DIR)/cts/txc.odb $(OPENROAD) flow/route.tcl)
 route: $(FLOW_DIR)/route/txc.odb

@@ -24,22 +24,6 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.0
-
-# The die's margins north and south of the SRAM band carry no signal wire.
-# In run bus-plan-13, 9 read bits of port 1 whose gates stand in the bottom
-# row left the SRAM row there and ran 66 to 77 um on M4 at y 0.2 um, below
-# the SRAMs instead of over them.
-set core [$block getCoreArea]
-set die [$block getDieArea]
-lassign $::env(MACRO_HALO) halo_x
-set band_west [ord::microns_to_dbu [expr {[[odb::dbDoubleProperty_find $block sram_band_start] getValue] - $halo_x}]]
-set band_east [ord::microns_to_dbu [expr {[[odb::dbDoubleProperty_find $block sram_band_end] getValue] + $halo_x}]]
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  set tech_layer [[ord::get_db_tech] findLayer $layer]
-  odb::dbObstruction_create $block $tech_layer $band_west [$die yMin] $band_east [$core yMin]
-  odb::dbObstruction_create $block $tech_layer $band_west [$core yMax] $band_east [$die yMax]
-}
-
 global_route -congestion_iterations 100 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 
 # bus across the SRAMs

@@ -514,20 +514,23 @@ proc place_chain_logic {} {
         "level,$port,level station to fill engine"
     }
 
-    # Read data gates just east of each SRAM, level with its read pin on
-    # the SRAM's west edge, so that the bit crosses its own SRAM and those
-    # east of it in one line. Left to the placer, gates that share a select
-    # net drifted toward the select's other loads: in run bus-plan-12 the
-    # gate of column 1's bit 0 stood in column 6's channel above the SRAM
-    # row, and 72 um of the bit ran on M4.
+    # Read data gates just east of each SRAM at their bit's slot height, so
+    # that the bit jogs from its pin's height in the column's channel and
+    # then crosses its own SRAM and those east of it at its slot. Left to
+    # the placer, gates that share a select net drifted toward the select's
+    # other loads: in run bus-plan-12 the gate of column 1's bit 0 stood in
+    # column 6's channel above the SRAM row, and 72 um of the bit ran on M4.
+    # At their pins' height, gates near the row's edge sent 9 bits of
+    # port 1 round below the SRAMs through the die's margin (run
+    # bus-plan-13).
     for {set column 0} {$column < 8} {incr column} {
       set sram_east [station_um [[[station_sram $port $column] getBBox] xMax]]
       for {set bit 0} {$bit < 34} {incr bit} {
         set pin [[station_sram $port $column] findITerm "rd_out\[$bit\]"]
         set station [station_inst "u_port$port.u_read.station1_data_q\[[expr {34 * $column + $bit}]\]_reg"]
-        lassign [station_box_centre [$pin getBBox]] - pin_y
+        lassign [station_box_centre [$station getBBox]] - slot_y
         foreach inst [dict keys [chain_logic [list $pin] [list [$station findITerm D]]]] {
-          logic_place $inst [expr {$sram_east + $halo_x + 0.3}] $pin_y "read,$port,SRAM to read station 1"
+          logic_place $inst [expr {$sram_east + $halo_x + 0.3}] $slot_y "read,$port,SRAM to read station 1"
         }
       }
     }
