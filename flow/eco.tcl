@@ -55,7 +55,12 @@ global_route -start_incremental
 # Delay cells stay out of slew repair: taken as buffers, HB1xp67 cells left
 # two 90 um scan links at 391 and 394 ps against 320.
 set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The resizer skips a net held at a constant, so the scan_en tree is
+# repaired with the case analysis lifted, as at placement. Left alone after
+# placement, one of its nets of run bus-plan-13 reached 478 ps of slew.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 bus_keep_nets hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5

@@ -101,7 +101,12 @@ report_corner_slack $report_file
 # route to extraction, so setup is repaired to 25 ps.
 hold_sram_inputs
 bus_keep_nets setup
+# The resizer skips a net held at a constant, so the scan_en tree is
+# repaired with the case analysis lifted, as at placement. Left alone after
+# placement, one of its nets of run bus-plan-13 reached 478 ps of slew.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin 25
 bus_keep_nets hold
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
