@@ -229,6 +229,16 @@ proc bus_net_lengths {net} {
     return $result
   }
   set edges [expr {[info exists ::bus_manhattan_only] ? {} : [bus_wire_graph $net]}]
+
+  # The router may join two wires through a pin's own metal, so the wire
+  # vertices on one pin are joined.
+  foreach end [concat [list $driver] $loads] {
+    set inside [lmap entry [bus_end_vertices $edges $end] { expr {[lindex $entry 1] == 0 ? [lindex $entry 0] : [continue]} }]
+    foreach first [lrange $inside 0 end-1] second [lrange $inside 1 end] {
+      dict lappend edges $first [list $second 0 pin]
+      dict lappend edges $second [list $first 0 pin]
+    }
+  }
   if {![dict size $edges]} {
     lassign [bus_end_centre $driver] x0 y0
     foreach load $loads {
