@@ -282,7 +282,7 @@ that gives the figure was not reached.
      - release 1.1's layout
      - `handoff-figures <handoff-figures.rst>`_
    * - release-1.2 hand-off
-     - 7cf7e84
+     - 8b74016
      - ``make handoff`` on release 1.2's build: both models' clock-to-output
        tables timed on the block, read-back of delay and transition at 4 fF
        and 1 fF pass (within 0.44 and 0.83 ps), power pin and edge tables

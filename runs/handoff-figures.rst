@@ -143,7 +143,7 @@ Power pins and edge distances
 -----------------------------
 
 The notes' power pin table and the 0.79 um from the die edge still gave
-run closure-1's final database. Commit 56dc237 makes the hand-off's netlist
+run closure-1's final database. Commit cfbbbb3 makes the hand-off's netlist
 session write every supply pin, the supply nets' shapes on the pins' layer
 and the least distance from the die edge of the cells, the rows and the
 supply shapes, vias included, into ``readback/database.tsv``.

@@ -169,7 +169,7 @@ Run with only the early tables timed again, the comparison failed on
   FAIL slow late transition at 4 fF, m0_valid fall against clk: model 23.44, block 24.72, difference -1.28
 
 Its tables come from the output buffer's own table at a lumped load and
-leave out the wire between the buffer and the pin. Commit 7cf7e84 therefore
+leave out the wire between the buffer and the pin. Commit 8b74016 therefore
 writes the clock-to-output tables of both models in the hand-off
 (``scripts/handoff_models.tcl``, one session a corner). At each of the seven
 loads of the index every output is given the load less its capacitance in
@@ -191,7 +191,7 @@ than 0.21 ps longer.
 Run release-1.2, hand-off
 -------------------------
 
-On the clone's build of release 1.2, at commit 7cf7e84 (run on the working
+On the clone's build of release 1.2, at commit 8b74016 (run on the working
 tree that it holds), ``make handoff THREADS=4 RUN=release-1.2`` took 398 s
 and wrote 62 files (58 before: the two timing sessions' constraints and
 logs). The two model sessions took about 2.5 minutes each. It ended::

@@ -2,15 +2,15 @@ name,figure,value
 txc,bench_port_gbps,128.5
 txc,bench_read_latency_cycles,5
 txc,bench_write_latency_cycles,9
-txc,cell_area_um2,6365.1
+txc,cell_area_um2,6364.83
 txc,core_area_um2,22574.5
 txc,die_area_um2,23280.9
 txc,excepted_endpoints,0
 txc,exceptions,2
-txc,hold_slack_ns,0.007531
+txc,hold_slack_ns,0.006139
 txc,period_ns,1
-txc,power_mw,69.6859
-txc,setup_slack_ns,0.047882
+txc,power_mw,69.2951
+txc,setup_slack_ns,0.048683
 txc,synth_cells,34027
 txc,timed_endpoints,33220
-txc,wire_length_um,430412
+txc,wire_length_um,426523
