@@ -9,9 +9,9 @@ settles. Rows R18 to R22 are faults found in the signed-off design of commit
 591b727, closed in run closure-1 or listed as open. Rows R24 to R29 are faults
 found in release 1.1 (commit f19d0ad, run release-1.1), closed or listed in
 release 1.2. Rows R30 to R32 are the bus plan misses that release 1.2 (commit
-6f61e4a, run release-1.2) still lists, one row a class. Every row names the
-testbench run (``+test=NAME``) or the flow run that covers it. A row whose
-cover is a sign-off check that has not yet run is marked open.
+6f61e4a, run release-1.2) still lists, one row a class, closed in release 1.3.
+Every row names the testbench run (``+test=NAME``) or the flow run that covers
+it. A row whose cover is a sign-off check that has not yet run is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -318,12 +318,18 @@ cover is a sign-off check that has not yet run is marked open.
        request pins +71.6% and +51.5%, the longest output bits +48.6% and
        +45.5%. ``buffer_ports`` inserts the port buffers after global
        placement and the legalizer puts them, and the hold cells in front of
-       them, up to 1.7 um (six rows) off the pin, so the bit runs up and down between
-       pin, delay cells, buffer and register. The plan has no position for
+       them, up to 1.7 um (six rows) off the pin, so the bit runs up and
+       down between pin, delay cells, buffer and register. The plan has no position for
        the buffer.
      - moderate
-     - open
-     - bus plan check, run release-1.2 (record *Bus plan, second attempt*)
+     - Port buffers and two planned delay cells an input placed by script
+       before global placement with the chains' synthesized cells, in chain
+       order, the pin rows kept clear, hold repair's later cells packed in
+       with them, and the legs planned through them (*Bastidon-TXC bus
+       plan*, section Pin segments).
+     - bus plan check on the final database of run bus-plan-16 (record
+       *Bus plan, third attempt*): client, request and output pins within
+       10% on mean and longest bit
    * - R31
      - Two entry bits a port to column 5 leave M5 to M7 over the SRAMs.
        Hold repair put delay cells on 40 entry bits to column 5 (and as
@@ -333,8 +339,15 @@ cover is a sign-off check that has not yet run is marked open.
        than column 7's, so their write registers capture 19 to 33 ps after
        the entry station launches at FF.
      - moderate
-     - open
-     - bus plan check, run release-1.2
+     - The cause is the clock skew; moving the three columns' gates earlier
+       would move the hold need to their SRAM write pins, so the clock
+       stays. The delay cells of an entry bit are placed beside its load
+       after every repair, the band's nets are routed again after the
+       routing stage's repair, and the check holds every hold cell outside
+       the span of the SRAMs its bit crosses.
+     - bus plan check, run bus-plan-16: all 264 entry bits a port on M5 to
+       M7, every hold cell outside the SRAM span; the new item failed on
+       release 1.2's layout
    * - R32
      - The longest level bit of port 1 routes 37.98 um against 34.36 um
        planned (+10.5%). Its first leg, from the level station register to
@@ -342,5 +355,6 @@ cover is a sign-off check that has not yet run is marked open.
        output drives a scan link to port 0's level station 4 um north, and
        the route to the comparison cell branches off that link.
      - minor
-     - open
-     - bus plan check, run release-1.2
+     - Every load of a level station register other than a comparison cell
+       goes behind a buffer beside the register.
+     - bus plan check, run bus-plan-16: longest level bit +1.2% and +8.5%

@@ -294,3 +294,75 @@ that gives the figure was not reached.
      - \-
      - release 1.2's layout
      - `handoff-models <handoff-models.rst>`_
+   * - bus-plan-11
+     - 3aebb06
+     - port buffers and pin chains placed by script, pin rows kept clear,
+       level station's scan links behind a buffer; GDS and sign-off: FAIL
+       electrical (two ``scan_out`` ports without a buffer); client pins
+       11.3% and 16.5% under plan at global route
+     - +49.6
+     - 0
+     - +18.7 SS, +6.3 FF (sign-off)
+     - 0
+     - 0 router
+     - 426,116 um of wire, 37,738 placed cells
+     - `bus-plan-3 <bus-plan-3.rst>`_
+   * - bus-plan-12
+     - 0cf3a2b
+     - planned input delay cells, entry hold cells beside their loads, band
+       nets routed again after repair; every listed figure of release 1.2
+       within plan at detailed route; stopped in the ECO
+     - +26.9 (global route)
+     - 0
+     - +8.9 FF (global route)
+     - 0
+     - 0 router
+     - \-
+     - `bus-plan-3 <bus-plan-3.rst>`_
+   * - bus-plan-13
+     - cd0b914
+     - read data gates placed by script; GDS and sign-off: FAIL electrical
+       (28 clock gate SE pins up to 478 ps); 9 read bits of port 1 below the
+       SRAMs at detailed route
+     - +49.9
+     - 0
+     - +7.5 SS, +5.5 FF (sign-off)
+     - 0
+     - 0 router
+     - 424,968 um of wire, 37,664 placed cells
+     - `bus-plan-3 <bus-plan-3.rst>`_
+   * - bus-plan-14
+     - 92f71da
+     - die margins beside the band obstructed; global routing still in
+       overflow after 27 extra iterations, stopped
+     - \-
+     - \-
+     - \-
+     - overflow
+     - \-
+     - \-
+     - `bus-plan-3 <bus-plan-3.rst>`_
+   * - bus-plan-15
+     - b903aa9
+     - read data gates at their slot heights; bus plan check passes every
+       segment at detailed route (with the pin-metal join of ce96d6c);
+       stopped in the ECO
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 router
+     - \-
+     - `bus-plan-3 <bus-plan-3.rst>`_
+   * - bus-plan-16
+     - 1f49d3c
+     - ``scan_en`` tree repaired in every stage; GDS and sign-off with
+       ``--record``: SIGNOFF PASS; bus plan check all passed (script of
+       ce96d6c), no listed miss
+     - +48.7
+     - 0
+     - +10.3 SS, +6.1 FF (sign-off)
+     - 0
+     - 0 router; DRC 0 on the seed-1 windows
+     - 426,523 um of wire, 37,714 placed cells
+     - `bus-plan-3 <bus-plan-3.rst>`_
