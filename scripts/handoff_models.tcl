@@ -26,11 +26,16 @@ set capacitance {}
 set loads {}
 set pin ""
 set direction ""
+# A bus group states its own direction and capacitance (0) ahead of its
+# pins, which must not land on the pin before the group.
 foreach line [split $late_text \n] {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set direction ""
+  } elseif {[regexp {^\s*bus\("([^"]+)"\)} $line]} {
+    set pin ""
+    set direction ""
   } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
-  } elseif {$direction eq "output" && [regexp {^\s*capacitance : ([0-9.eE+-]+);} $line -> value]} {
+  } elseif {$pin ne "" && $direction eq "output" && [regexp {^\s*capacitance : ([0-9.eE+-]+);} $line -> value]} {
     dict set capacitance $pin $value
   } elseif {$direction eq "output" && [regexp {^\s*index_1\("([^"]+)"\);} $line -> index]} {
     foreach load [split $index ,] {
