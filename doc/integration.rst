@@ -10,10 +10,10 @@ design behind it in *Bastidon-TXC specification*.
 
 Figures that a new run of the block can change are kept in the tables below,
 each named with the run that gave it. The power pin, edge distance, clock,
-power, scan chain, SRAM slack and margin tables are those of release 1.2's
-layout (run release-1.2, record *Release 1.2*), written by ``make handoff``
-into ``build/handoff/integration_figures.rst``. SS is 0.63 V and 100 C, TT
-0.7 V and 25 C, FF 0.77 V and 0 C.
+power, scan chain, SRAM slack and margin tables are those of release 1.3's
+layout (run release-1.3), written by ``make handoff`` into
+``build/handoff/integration_figures.rst``. The read-back table comes from
+the same run. SS is 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C.
 
 Outline and placement
 ---------------------
@@ -90,7 +90,7 @@ core from south to north. The grid script places them from the core outline, so
 they stay where they are while the outline is frozen. Each pin is the whole of
 its strap.
 
-Power pins of run release-1.2, as they stand in the final database:
+Power pins of run release-1.3, as they stand in the final database:
 
 ===  =====  ======  ==========  =================  ================
 net  layer  straps  width (um)  west edges x (um)  span y (um)
@@ -123,15 +123,15 @@ Pad, which the chip's grid needs for the M9 pins.
 Inside the outline, cells, rows and supply shapes stand at least 0.79 um from
 the die edge, and only the signal pins reach it, so the block needs no
 placement halo of its own. The nearest of each kind in the final database of
-run release-1.2:
+run release-1.3:
 
-==============================  ==========  =====  ==================
+==============================  ==========  =====  ===========
 objects                         least (um)  edge   nearest
-==============================  ==========  =====  ==================
-cells (fill and taps included)  1.080       north  ``input2798``
+==============================  ==========  =====  ===========
+cells (fill and taps included)  1.080       south  ``_31368_``
 rows                            1.080       west   ``ROW_1_1``
-supply shapes (vias included)   0.790       north  a ``VSS`` M9 strap
-==============================  ==========  =====  ==================
+supply shapes (vias included)   0.790       north  ``VSS M9``
+==============================  ==========  =====  ===========
 
 Around each instance the chip must allow for the following:
 
@@ -179,7 +179,7 @@ Sign-off holds every port register within 50 ps (``clk``) or 100 ps
 Sign-off drives every input, the two clock pins included, from the BUFx4 of
 the port budgets (see Port timing), and it takes the two clocks as aligned at
 the inputs of those drivers, not at the pins. Into the large ``clk`` pin the
-driver takes about 21 ps at SS, and into ``axi_clk`` under 2 ps (driver rows
+driver takes about 19 ps at SS, and into ``axi_clk`` under 2 ps (driver rows
 of the table), so in the timed case ``axi_clk`` reaches its pin first. Every
 timed clock figure of the table counts from the drivers' inputs. From the
 pins, the insertion delay of each clock is about its mean arrival less its
@@ -195,27 +195,27 @@ the derates and from the pins. For ``clk`` their midpoint lies well away from th
 the port registers. Set the pins' insertion delay explicitly rather than
 balancing by those values.
 
-Clock figures of run release-1.2, in ps unless marked:
+Clock figures of run release-1.3, in ps unless marked:
 
 ==========================================================  ===================  ===================
 figure                                                      SS                   FF
 ==========================================================  ===================  ===================
-``clk`` mean arrival at the port registers                  274.3                166.8
-``axi_clk`` mean arrival at the port registers              279.9                166.7
-``clk`` port registers, largest distance from the mean      32.3                 19.2
-``axi_clk`` port registers, largest distance from the mean  23.2                 13.2
-``clk`` all registers, least, mean and most                 252.3, 293.9, 335.6  152.7, 178.4, 205.0
-``axi_clk`` all registers, least, mean and most             270.4, 300.6, 343.7  159.4, 178.5, 207.0
-``clk`` at the SRAM clock pins (early tap), least           122.1                69.8
-Liberty clock tree path of ``clk``, min and max (rise)      103.9, 294.4         64.5, 186.2
-Liberty clock tree path of ``axi_clk``, min and max (rise)  241.4, 322.4         143.6, 194.6
-BUFx4 driver into the ``clk`` pin                           21.1                 10.3
-BUFx4 driver into the ``axi_clk`` pin                       1.6                  0.8
-``axi_clk`` later than ``clk``, at most                     76.4                 26.6
-``axi_clk`` earlier than ``clk``, at most                   74.1                 25.6
-setup slack between the domains, worst                      125.9                531.4
-``clk`` pin capacitance (fF)                                14.2                 14.6
-largest other input capacitance (fF)                        1.1                  1.2
+``clk`` mean arrival at the port registers                  271.5                164.9
+``axi_clk`` mean arrival at the port registers              285.6                169.8
+``clk`` port registers, largest distance from the mean      33.9                 24.1
+``axi_clk`` port registers, largest distance from the mean  31.7                 18.1
+``clk`` all registers, least, mean and most                 266.3, 290.8, 331.5  155.1, 176.3, 204.6
+``axi_clk`` all registers, least, mean and most             268.0, 306.6, 342.8  157.5, 181.8, 203.1
+``clk`` at the SRAM clock pins (early tap), least           118.4                67.7
+Liberty clock tree path of ``clk``, min and max (rise)      101.5, 292.0         62.7, 186.2
+Liberty clock tree path of ``axi_clk``, min and max (rise)  240.3, 321.8         142.4, 191.0
+BUFx4 driver into the ``clk`` pin                           19.1                 9.4
+BUFx4 driver into the ``axi_clk`` pin                       1.4                  0.7
+``axi_clk`` later than ``clk``, at most                     76.8                 37.7
+``axi_clk`` earlier than ``clk``, at most                   82.7                 31.0
+setup slack between the domains, worst                      137.1                532.4
+``clk`` pin capacitance (fF)                                12.7                 13.1
+largest other input capacitance (fF)                        0.9                  1.1
 ==========================================================  ===================  ===================
 
 The mean arrivals and the distances from the mean are sign-off's, and the
@@ -306,18 +306,19 @@ greatest transition. The other arcs and every pin capacitance are
 table for each edge, so one model cannot carry both sides without two
 parallel arcs on every output, which tools read differently.
 
-At the index loads up to 5.76 fF, which bracket the 4 fF that an output may
-drive, the late tables differ from ``write_timing_model``'s by under 0.8 ps in
-delay and 2.2 ps in transition. At the largest load the wire shows. At
-92.16 fF the late arcs of release 1.2 are 5.5 to 12.1 ps later and their
-transitions 21 to 52 ps longer than ``write_timing_model`` gave, at SS and FF.
-Those rows lie far outside the load that the block allows.
+In run release-1.2 the late tables differed from ``write_timing_model``'s by
+under 0.8 ps in delay and 2.2 ps in transition at the index loads up to
+5.76 fF, which bracket the 4 fF that an output may drive. At the largest load
+the wire shows. At 92.16 fF the late arcs of run release-1.2 were 5.5 to
+12.1 ps later and their transitions 21 to 52 ps longer than
+``write_timing_model`` gave, at SS and FF. Those rows lie far outside the
+load that the block allows.
 
 Even without derates an output's early arc can lie well before its late arc.
 The kit's cells give their inputs a capacitance range, and the timer takes
 its low end on early paths. ``s_axi_awready``, which comes from one register
 through an inverter and a buffer, therefore rises 26.8 ps sooner on its early
-path than on its late one at SS (release 1.2, 4 fF).
+path than on its late one at SS (run release-1.3, 4 fF).
 
 ``make handoff`` reads each corner's pair of models back in a fresh session
 with ``read_liberty -min`` and ``-max`` and instantiates the cell under a
@@ -336,20 +337,20 @@ the reverse, also fails it. Note that OpenSTA, given an early model that
 lacks an arc of the late one, only warns (STA-1111) and times the early side
 on the late arc.
 
-Read-back of run release-1.2, largest difference between model and block
+Read-back of run release-1.3, largest difference between model and block
 over all 1,234 clock-to-output arcs of a model, in ps:
 
 ======  =====  ========  ===============  ===============
 corner  model  load      delay            transition
 ======  =====  ========  ===============  ===============
-SS      early  4 fF      +0.39            +0.80
-SS      early  1 fF      +0.44            +0.83
-SS      late   4 fF      +0.39            +0.81
-SS      late   1 fF      +0.44            +0.83
-FF      early  4 fF      +0.18            +0.35
-FF      early  1 fF      +0.21            +0.39
-FF      late   4 fF      +0.18            +0.35
-FF      late   1 fF      +0.21            +0.39
+SS      early  4 fF      +0.0690          -0.4760
+SS      early  1 fF      +0.0050          -0.1139
+SS      late   4 fF      +0.0688          -0.4695
+SS      late   1 fF      +0.0050          -0.1146
+FF      early  4 fF      +0.0794          -0.2665
+FF      early  1 fF      +0.0050          -0.0698
+FF      late   4 fF      +0.0795          -0.2685
+FF      late   1 fF      +0.0050          -0.0680
 ======  =====  ========  ===============  ===============
 
 The models still leave out the following, and the chip must make up for each.
@@ -369,7 +370,7 @@ The models still leave out the following, and the chip must make up for each.
   no arc and no capacitance, not as supply pins. The chip netlist must
   connect them to its supply nets and never to a signal.
 
-Margins of run release-1.2, in ps, from the read-back of ``make handoff``, which writes them to
+Margins of run release-1.3, in ps, from the read-back of ``make handoff``, which writes them to
 ``build/handoff/margins.rst``. Each figure is the block timed with its
 derates against the model, the worst of its group. A late margin adds to the
 late model's setup values, clock-to-output and maximum clock tree path. An
@@ -381,15 +382,15 @@ request row is the group's input figure.
 ===========================================  =======  =======  ========  ========
 ports                                        late SS  late FF  early SS  early FF
 ===========================================  =======  =======  ========  ========
-client inputs ``c0_ c1_``                    21.5     12.5     21.7      12.6
-mapper requests ``m0_req m1_req``            21.7     12.8     21.6      12.8
-AXI inputs ``s_axi_``                        25.1     14.1     25.0      13.8
-``rst_n`` and ``axi_rst_n``                  22.0     12.3     22.1      12.5
-``scan_in``                                  21.9     12.9     22.6      13.2
-mapper outputs                               18.4     10.9     17.6      10.6
-AXI outputs                                  22.1     12.4     21.3      11.9
-``scan_out``                                 26.7     16.2     25.7      15.7
-clock tree paths of ``clk`` and ``axi_clk``  18.0     10.2     13.0      7.5
+client inputs ``c0_ c1_``                    21.8     12.6     21.9      12.7
+mapper requests ``m0_req m1_req``            21.8     12.9     21.7      12.9
+AXI inputs ``s_axi_``                        29.2     16.1     23.8      13.4
+``rst_n`` and ``axi_rst_n``                  18.2     10.3     18.4      10.4
+``scan_in``                                  24.7     14.1     25.2      14.5
+mapper outputs                               18.5     11.0     17.6      10.7
+AXI outputs                                  22.9     12.8     22.3      12.3
+``scan_out``                                 28.6     17.3     27.7      16.8
+clock tree paths of ``clk`` and ``axi_clk``  17.9     9.9      13.0      7.4
 ===========================================  =======  =======  ========  ========
 
 The early margins of the outputs are the derates of the block's earliest
@@ -411,20 +412,20 @@ Because the drop in the chip's grid and the drop in the block add, the chip's
 grid may drop no more than the share that the block leaves, measured at the
 worst of each instance's M9 pins with all three instances drawing current.
 
-Power and IR drop of one instance, run release-1.2:
+Power and IR drop of one instance, run release-1.3:
 
 ==================================  =======================================
 figure                              value
 ==================================  =======================================
-power at TT, functional workload    69.7 mW
-of which the 16 SRAMs               45.6 mW (2.83 to 2.88 mW each)
-current at 0.7 V                    100 mA
-``VDD`` drop in the block           1.48% (10.3 mV), at the SRAM of port 0,
+power at TT, functional workload    69.3 mW
+of which the 16 SRAMs               45.5 mW (2.85 to 2.85 mW each)
+current at 0.7 V                    99 mA
+``VDD`` drop in the block           1.50% (10.5 mV), at the SRAM of port 0,
                                     column 3
-``VSS`` rise in the block           1.19% (8.3 mV), at the SRAM of port 0,
+``VSS`` rise in the block           1.17% (8.2 mV), at the SRAM of port 0,
                                     column 0
-left to the chip's grid on ``VDD``  1.52% (10.7 mV)
-left to the chip's grid on ``VSS``  1.81% (12.7 mV)
+left to the chip's grid on ``VDD``  1.50% (10.5 mV)
+left to the chip's grid on ``VSS``  1.83% (12.8 mV)
 ==================================  =======================================
 
 Resets
@@ -454,7 +455,7 @@ its scan input, and the functional timing and the equivalence checks were made
 with it low. Shift runs at 100 MHz with ``scan_en`` high. Capture runs with
 ``scan_en`` low, on the functional paths.
 
-Chains of run release-1.2, as traced and shifted on the final database:
+Chains of run release-1.3, as traced and shifted on the final database:
 
 ========  ===========  ==========  =========
 chains    clock        flops each  inverting
@@ -538,7 +539,7 @@ Antennas and parasitics
   The kit has no antenna rules, so no antenna check was made. One set of RC
   rules serves both corners, so the fast corner's wires are the slow corner's.
 
-Slack on the SRAM paths of run release-1.2, in ps, timed on the final
+Slack on the SRAM paths of run release-1.3, in ps, timed on the final
 database and its SPEF with the functional constraints. The hold slack into
 an SRAM is counted against the view alone, so the 25 ps margin is part of
 it.
@@ -546,8 +547,8 @@ it.
 ====================  =====  =====
 path                  SS     FF
 ====================  =====  =====
-setup into an SRAM    151.9  523.2
-hold into an SRAM     99.4   34.4
-setup out of an SRAM  602.1  671.6
-hold out of an SRAM   65.8   106.3
+setup into an SRAM    151.3  503.8
+hold into an SRAM     105.9  34.0
+setup out of an SRAM  603.2  671.0
+hold out of an SRAM   56.0   100.1
 ====================  =====  =====
