@@ -11,9 +11,9 @@ design behind it in *Bastidon-TXC specification*.
 Figures that a new run of the block can change are kept in the tables below,
 each named with the run that gave it. The power pin, edge distance, clock,
 power, scan chain, SRAM slack and margin tables are those of release 1.3's
-layout (run release-1.3), written by ``make handoff`` into
-``build/handoff/integration_figures.rst``. The read-back table comes from
-the same run. SS is 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C.
+layout (run release-1.3, record *Release 1.3*), written by ``make
+handoff`` into ``build/handoff/integration_figures.rst``. The read-back
+table comes from the same run. SS is 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C.
 
 Outline and placement
 ---------------------
@@ -512,10 +512,9 @@ SRAM timing
   estimate. Every SRAM input keeps at least 25 ps of hold slack beyond the
   view at SS and at FF (*Bastidon-TXC specification*, section Sizes and
   margins), because the view gives no hold figure for either corner. In run
-  release-1.2 the block's worst hold path touches no SRAM. It is a scan
-  input at FF, +7.5 ps, from
-  ``u_port0.u_read.station2_parity_error_q[3]_reg`` to
-  ``u_port0.u_read.station1_data_q[123]_reg/SI``.
+  release-1.3 the block's worst hold path touches no SRAM. It is an entry
+  bit at FF, +6.1 ps, from ``u_port0.u_compactor.entry_blk_q[91]_reg`` to
+  ``u_port0.g_column[2].u_write.write_data_q[25]_reg/D``.
 
 Power
   The SRAMs' power is what their Liberty states, and the activity comes from

@@ -256,3 +256,26 @@ timed with them. Sign-off was not run again, since the layout is release
 1.2's. The views stage's early models, no longer handed over, are still
 written.
 
+
+Run release-1.3, hand-off
+-------------------------
+
+On release 1.3's first candidate, commit 4da3514, ``make handoff THREADS=8
+RUN=release-1.3`` failed its read-back with 50 ``FAIL`` lines, all on four
+output pins, ``m0_blk[0]``, ``m0_par[0]``, ``m1_blk[0]`` and
+``m1_mark[0]``, for example::
+
+  FAIL slow early delay at 4 fF, m1_mark[0] rise against clk: model 343.93, block 342.43, difference +1.50
+  FAIL slow early transition at 4 fF, m1_mark[0] rise against clk: model 35.48, block 32.12, difference +3.36
+
+Each of them is the last pin of a bus that another output bus follows in
+the late model. A bus group in that file states its own ``direction :
+output`` and ``capacitance : 0.0000`` ahead of its pins, and the model
+script took that capacitance for the pin before the group, so those pins'
+tables were timed with their own 0.31 to 0.56 fF added to the load. The
+mapper pins of release 1.2's model carry 0.09 to 0.28 fF (median 0.14), and
+its read-back passed; those of release 1.3 carry 0.13 to 0.83 fF (median
+0.25), since the port buffers now stand against the output registers' inverters
+and their wires to the pins are longer. Commit 5dfbd6c starts a new pin at each
+bus group. On the same build the read-back then passed (382 s, 62 files),
+within 0.08 ps on delay and 0.48 ps on transition at both loads.
