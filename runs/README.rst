@@ -366,3 +366,29 @@ that gives the figure was not reached.
      - 0 router; DRC 0 on the seed-1 windows
      - 426,523 um of wire, 37,714 placed cells
      - `bus-plan-3 <bus-plan-3.rst>`_
+   * - release-1.3 first candidate
+     - 4da3514
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean clone:
+       SIGNOFF PASS, own checks pass with no listed bus plan miss; ``make
+       handoff`` read-back FAIL on four output pins (model script, mended
+       in 5dfbd6c)
+     - +48.7
+     - 0
+     - +10.3 SS, +6.1 FF
+     - 0
+     - 0 router; DRC 0 on 51 windows
+     - 37,714 placed cells, 56%
+     - `release-1.3 <release-1.3.rst>`_
+   * - release-1.3
+     - 5dfbd6c
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean clone
+       and ``make handoff``: SIGNOFF PASS, own checks pass with no listed
+       bus plan miss, read-back pass at 4 fF and 1 fF; DRC seeds 2 to 12 on
+       the same layout
+     - +48.7
+     - 0
+     - +10.3 SS, +6.1 FF
+     - 0
+     - 0 router; DRC 0 on 51 windows; 181 of 253 over seeds 1 to 12
+     - 37,714 placed cells, 56%
+     - `release-1.3 <release-1.3.rst>`_
