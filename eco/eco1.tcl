@@ -140,12 +140,166 @@ foreach root $roots {
   lappend swept_nets $old_net
 }
 
-# Each new cell starts at the mean of its loads, taken from the registers
+# Each new cell's target is the mean of its loads, taken from the registers
 # back towards the leaves, so a cell is placed once all of its loads are.
-# No cell starts in the four rows under the north pins, whose pin, clock
-# and slave wires left the router no room for new ones in trials.
+# It goes to the nearest sites in a row that are free, with two free sites
+# on either side, and where no other net's M2 wire or via crosses the cell
+# or the site beside it on either side. M2 carries each pin's first wire:
+# where other nets' M2 wires ran over the new cells, or cells stood
+# closer, the detailed router routed those nets again to reach the new pins
+# (trials eco1-1 to eco1-14). The placement is legal by construction and is
+# checked below; no start cell moves.
+set padding 2
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set highest_start [expr {[[$block getCoreArea] yMax] - 5 * $row_height}]
+
+# the window that the search may use: the response and leaf registers, 20 um
+# round them
+set window_cells {}
+foreach root $roots {
+  lappend window_cells [find_inst [lindex $root 0]]
+}
+dict for {synth_net leaf} $leaves {
+  lappend window_cells [find_inst [lindex $leaf 1]]
+}
+set margin [ord::microns_to_dbu 20.0]
+set window_x0 1e12
+set window_y0 1e12
+set window_x1 -1e12
+set window_y1 -1e12
+foreach inst $window_cells {
+  set box [$inst getBBox]
+  set window_x0 [expr {min($window_x0, [$box xMin] - $margin)}]
+  set window_y0 [expr {min($window_y0, [$box yMin] - $margin)}]
+  set window_x1 [expr {max($window_x1, [$box xMax] + $margin)}]
+  set window_y1 [expr {max($window_y1, [$box yMax] + $margin)}]
+}
+
+# row segments inside the window: y -> {x0 x1 orient}
+set row_segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $window_y0 || [$box yMin] > $window_y1 || [$box xMax] < $window_x0 || [$box xMin] > $window_x1} continue
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+proc site_key {x y} {
+  return "$x,$y"
+}
+# sites taken by cells (fillers are removed)
+set taken {}
+proc take_sites {inst} {
+  global taken site_width row_height
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+      dict set taken [site_key $x $y] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] < $window_x0 || [$box xMin] > $window_x1 || [$box yMax] < $window_y0 || [$box yMin] > $window_y1} continue
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+  take_sites $inst
+}
+# sites under another net's M2 wire or via
+set m2 [[[ord::get_db] getTech] findLayer M2]
+set m2_sites {}
+proc mark_m2 {x0 y0 x1 y1} {
+  global m2_sites site_width row_height
+  for {set y [expr {$y0 - ($y0 % $row_height)}]} {$y < $y1} {incr y $row_height} {
+    for {set x [expr {$x0 - ($x0 % $site_width)}]} {$x < $x1} {incr x $site_width} {
+      dict set m2_sites [site_key $x $y] 1
+    }
+  }
+}
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape xMax] < $window_x0 || [$shape xMin] > $window_x1 || [$shape yMax] < $window_y0 || [$shape yMin] > $window_y1} continue
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [[$shape getVia] getTechVia]
+        }
+        if {$via eq "NULL" || ([$via getBottomLayer] ne $m2 && [$via getTopLayer] ne $m2)} continue
+      } elseif {[$shape getTechLayer] ne $m2} {
+        continue
+      }
+      mark_m2 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+  }
+}
+report_line "placement: [dict size $m2_sites] sites in the window under other nets' M2 wiring, [dict size $taken] taken by cells"
+
+# the nearest such sites to a target, searched within 10 um in y and 15 um
+# in x
+proc site_free {x y width} {
+  global taken m2_sites site_width padding
+  for {set s [expr {$x - $site_width}]} {$s < $x + $width + $site_width} {incr s $site_width} {
+    if {[dict exists $m2_sites [site_key $s $y]]} {
+      return 0
+    }
+  }
+  for {set s [expr {$x - $padding * $site_width}]} {$s < $x + $width + $padding * $site_width} {incr s $site_width} {
+    if {[dict exists $taken [site_key $s $y]]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc place_near {inst target_x target_y} {
+  global row_segments site_width
+  set width [[$inst getMaster] getWidth]
+  set reach_y [ord::microns_to_dbu 10.0]
+  set reach_x [ord::microns_to_dbu 15.0]
+  set best ""
+  dict for {y segments} $row_segments {
+    set dy [expr {abs($y - $target_y)}]
+    if {$dy > $reach_y || ($best ne "" && $dy >= $best_cost)} continue
+    foreach segment $segments {
+      lassign $segment x0 x1 orient
+      set first [expr {max($x0, $target_x - $reach_x)}]
+      set first [expr {$x0 + (($first - $x0 + $site_width - 1) / $site_width) * $site_width}]
+      set last [expr {min($x1 - $width, $target_x + $reach_x)}]
+      for {set x $first} {$x <= $last} {incr x $site_width} {
+        set cost [expr {$dy + abs($x - $target_x)}]
+        if {$best ne "" && $cost >= $best_cost} continue
+        if {[site_free $x $y $width]} {
+          set best [list $x $y $orient]
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 125 "no free site without M2 wiring within reach of [$inst getName]'s target"
+  }
+  lassign $best x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  take_sites $inst
+}
+
+# every start cell is locked while the new cells are placed (by name, since
+# the sweep below removes some of them)
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+set targets {}
 set placed {}
 set pending $new_cells
 while {[llength $pending] > 0} {
@@ -175,8 +329,10 @@ while {[llength $pending] > 0} {
     if {$count == 0} {
       utl::error FLW 118 "new cell [$inst getName] drives nothing"
     }
-    $inst setLocation [expr {$sum_x / $count}] [expr {min($sum_y / $count, $highest_start)}]
-    $inst setPlacementStatus PLACED
+    set target_x [expr {$sum_x / $count}]
+    set target_y [expr {$sum_y / $count}]
+    dict set targets [$inst getName] [list $target_x $target_y]
+    place_near $inst $target_x $target_y
     dict set placed [$inst getName] 1
   }
   if {[llength $waiting] == [llength $pending]} {
@@ -186,9 +342,12 @@ while {[llength $pending] > 0} {
 }
 
 # A leaf is a register output of the start database, found by name. Its
-# new loads join the net of that register or of a buffer behind it, the one
-# whose driver lies nearest to them: the register's own net can be a long
-# one, whose slew an added load far away would break.
+# new loads join the net of that register or of a buffer behind it: of the
+# nets whose driver lies within 5 um of the nearest driver to them, the one
+# with the fewest pins. The register's own net can be a long one, whose
+# slew an added load far away would break (trial eco1-1), and every wire of
+# a joined net is routed again, which on a buffer net of 15 to 49 loads
+# moved other nets' wires beside it (trials eco1-13 and eco1-14).
 proc buffered_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -222,13 +381,23 @@ dict for {synth_net leaf} $leaves {
     incr sum_y $y
   }
   set count [llength [dict get $leaf_pins $synth_net]]
-  set best ""
+  set candidates {}
+  set nearest ""
   foreach net [buffered_nets [$iterm getNet]] {
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
     set distance [expr {abs($x - $sum_x / $count) + abs($y - $sum_y / $count)}]
-    if {$best eq "" || $distance < $best_distance} {
+    lappend candidates [list $net $distance [llength [$net getITerms]]]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net distance terms
+    if {$distance <= $nearest + [ord::microns_to_dbu 5.0] && ($best eq "" || $terms < $best_terms)} {
       set best $net
       set best_distance $distance
+      set best_terms $terms
     }
   }
   foreach load [dict get $leaf_pins $synth_net] {
@@ -271,24 +440,17 @@ while {[llength $swept_nets] > 0} {
 report_line "netlist: [llength $new_cells] cells added, [llength $removed_cells] removed, [llength $new_nets] new nets"
 report_line "removed: [lsort $removed_cells]"
 
-# legalized with every start cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
   }
 }
-set targets {}
-foreach inst $new_cells {
-  dict set targets [$inst getName] [$inst getLocation]
-}
-# Two sites of padding leave free tracks beside the new cells' pins.
-set_placement_padding -instances [get_cells eco1_*] -left 2 -right 2
-detailed_placement
-set_placement_padding -instances [get_cells eco1_*] -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
+    utl::error FLW 126 "start cell $name moved in the ECO"
+  }
 }
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 120 "placement is not legal after the ECO: $message"
@@ -328,11 +490,11 @@ report_line "routing: [llength $new_nets] new nets and [llength $start_nets] net
 report_line "routing: start nets with changed pins: [lsort $start_nets]"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
-# Only the changed nets lose their wires. The detailed router can still
-# move a few wires beside them in its later passes, which trials could not
-# avoid: holding the other nets as special wiring hid corner spacing and
-# end-of-line rules from it, and rounds of its first three passes, which
-# keep other wires, did not converge.
+# Only the changed nets lose their wires, and the detailed router routes
+# them among the others'. Where it could not reach a new pin or pass a wire
+# in its first passes, its later ones routed other nets again (trials of
+# runs/eco1.rst); the placement above leaves it room. Holding the other nets
+# as special wiring hid corner spacing and end-of-line rules from it.
 detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 report_line "detailed route: $violations violations"

@@ -126,5 +126,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 135
-max = 135
+min = 136
+max = 136
