@@ -24,8 +24,8 @@ txc_eco1,excepted_endpoints,0
 txc_eco1,exceptions,2
 txc_eco1,hold_slack_ns,0.006139
 txc_eco1,period_ns,1
-txc_eco1,power_mw,69.2959
-txc_eco1,setup_slack_ns,0.048414
+txc_eco1,power_mw,69.2958
+txc_eco1,setup_slack_ns,0.048693
 txc_eco1,synth_cells,34036
 txc_eco1,timed_endpoints,33220
-txc_eco1,wire_length_um,427370
+txc_eco1,wire_length_um,427326
