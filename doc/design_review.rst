@@ -10,7 +10,7 @@ settles. Rows R18 to R22 are faults found in the signed-off design of commit
 found in release 1.1 (commit f19d0ad, run release-1.1), closed or listed in
 release 1.2. Rows R30 to R32 are the bus plan misses that release 1.2 (commit
 6f61e4a, run release-1.2) still lists, one row a class, closed in release 1.3.
-Rows R33 to R38 are the hazards of ECO 1 (unmapped addresses answer SLVERR,
+Rows R33 to R39 are the hazards of ECO 1 (unmapped addresses answer SLVERR,
 release 1.4), each worked as a failing case against the patched RTL or the
 ECO on release 1.3's database. The patched testbench runs ``+test=unmapped``
 beside the locked runs, whose ``+test=axi`` then expects SLVERR on its
@@ -423,6 +423,24 @@ it. A row whose cover is a sign-off check that has not yet run is marked open.
        behind it missed setup by 1.0 ps.
      - serious
      - A new load joins the net of the register or of a buffer behind it
-       whose driver lies nearest to it.
+       whose driver lies within 5 um of the nearest such driver, the one
+       with the fewest pins (see R39).
      - ECO stage of release 1.4 (record *ECO 1*): no slew or capacitance
-       violation, setup +48.4 ps at SS (run release-1.4)
+       violation, setup +48.7 ps at SS (run eco1-18)
+   * - R39
+     - The ECO must route only the nets whose pins change, but the detailed
+       router routes other nets again where a new pin or wire has no room
+       among their wires. In the first release run (at 1846ded) it moved
+       three start nets beside new cells placed by the legalizer under the
+       north pins' M2 wiring, and ``nets_rerouted`` read 138 against the
+       plan's 135; a leaf joined to a buffer net of 15 to 49 loads also
+       had all of that net's wires routed again.
+     - serious
+     - New cells are placed by the stage on free sites, with two free sites
+       on either side, where no other net's M2 wire or via crosses the cell
+       or the site beside it; a leaf joins the least-loaded nearby net
+       (R38). The plan counts the start nets whose pins change from the
+       stage's edit, before routing.
+     - ``frozen`` and the ``nets_rerouted`` goal of ``txc_eco1``: 136 as
+       planned, SIGNOFF PASS (run eco1-18; release run in record
+       *Release 1.4*)

@@ -33,7 +33,7 @@ proc find_inst {name} {
   global block
   set inst [$block findInst [database_name $name]]
   if {$inst eq "NULL"} {
-    utl::error FLW 110 "instance $name of the patched netlist is not in the database"
+    utl::error FLW 140 "instance $name of the patched netlist is not in the database"
   }
   return $inst
 }
@@ -78,7 +78,7 @@ while {[gets $channel line] >= 0} {
     cell {lappend cone_cells [lrange $fields 1 end]}
     leaf {dict set leaves [lindex $fields 1] [lrange $fields 2 end]}
     root {lappend roots [lrange $fields 1 end]}
-    default {utl::error FLW 111 "unread line in the cone file: $line"}
+    default {utl::error FLW 141 "unread line in the cone file: $line"}
   }
 }
 close $channel
@@ -101,7 +101,7 @@ foreach cell $cone_cells {
     if {![dict exists $leaves $synth_net] && ![dict exists $net_of $synth_net]} {
       set net [odb::dbNet_create $block [new_name $synth_net]]
       if {$net eq "NULL"} {
-        utl::error FLW 114 "net [new_name $synth_net] exists already"
+        utl::error FLW 144 "net [new_name $synth_net] exists already"
       }
       dict set net_of $synth_net $net
       lappend new_nets $net
@@ -116,7 +116,7 @@ foreach cell $cone_cells {
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master [new_name $synth_name]]
   if {$inst eq "NULL"} {
-    utl::error FLW 115 "cannot create [new_name $synth_name] of $master_name"
+    utl::error FLW 145 "cannot create [new_name $synth_name] of $master_name"
   }
   foreach connection $pins {
     lassign [split $connection =] pin_name synth_net
@@ -281,7 +281,7 @@ proc place_near {inst target_x target_y} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 125 "no free site without M2 wiring within reach of [$inst getName]'s target"
+    utl::error FLW 155 "no free site without M2 wiring within reach of [$inst getName]'s target"
   }
   lassign $best x y orient
   $inst setOrient $orient
@@ -327,7 +327,7 @@ while {[llength $pending] > 0} {
       continue
     }
     if {$count == 0} {
-      utl::error FLW 118 "new cell [$inst getName] drives nothing"
+      utl::error FLW 148 "new cell [$inst getName] drives nothing"
     }
     set target_x [expr {$sum_x / $count}]
     set target_y [expr {$sum_y / $count}]
@@ -336,7 +336,7 @@ while {[llength $pending] > 0} {
     dict set placed [$inst getName] 1
   }
   if {[llength $waiting] == [llength $pending]} {
-    utl::error FLW 119 "new cells loop on each other: [llength $waiting] left"
+    utl::error FLW 149 "new cells loop on each other: [llength $waiting] left"
   }
   set pending $waiting
 }
@@ -366,12 +366,12 @@ proc buffered_nets {net} {
 dict for {synth_net leaf} $leaves {
   lassign $leaf kind inst_name pin_name
   if {$kind ne "register"} {
-    utl::error FLW 112 "leaf $synth_net is a $kind; only register leaves are mapped"
+    utl::error FLW 142 "leaf $synth_net is a $kind; only register leaves are mapped"
   }
   set inst [find_inst $inst_name]
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 113 "register $inst_name has no net on $pin_name"
+    utl::error FLW 143 "register $inst_name has no net on $pin_name"
   }
   set sum_x 0
   set sum_y 0
@@ -420,12 +420,12 @@ while {[llength $swept_nets] > 0} {
   }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
-    utl::error FLW 116 "swept net [$net getName] has no driving cell"
+    utl::error FLW 146 "swept net [$net getName] has no driving cell"
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master] || [string match ICG* $master] || [[$inst getMaster] isBlock]} {
-    utl::error FLW 117 "sweep reached [$inst getName] ($master)"
+    utl::error FLW 147 "sweep reached [$inst getName] ($master)"
   }
   foreach input_net [signal_nets $inst] {
     if {$input_net ne $net} {
@@ -449,11 +449,11 @@ foreach name $locked {
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
-    utl::error FLW 126 "start cell $name moved in the ECO"
+    utl::error FLW 156 "start cell $name moved in the ECO"
   }
 }
 if {[catch {check_placement -verbose} message]} {
-  utl::error FLW 120 "placement is not legal after the ECO: $message"
+  utl::error FLW 150 "placement is not legal after the ECO: $message"
 }
 set largest 0.0
 foreach inst $new_cells {
@@ -468,7 +468,7 @@ report_line [format "placement: largest move from a cell's target %.2f um" $larg
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    utl::error FLW 121 "changed net $name is gone"
+    utl::error FLW 151 "changed net $name is gone"
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -557,7 +557,7 @@ if {[llength $repaired] > 0} {
     $inst setPlacementStatus PLACED
   }
   if {[catch {check_placement -verbose} message]} {
-    utl::error FLW 123 "placement is not legal after the repair: $message"
+    utl::error FLW 153 "placement is not legal after the repair: $message"
   }
   set repaired_nets {}
   foreach inst $repaired {
@@ -595,5 +595,5 @@ report_checks -path_delay min -through [get_pins [database_name u_axi.bresp_q[1]
 report_checks -path_delay min -through [get_pins [database_name u_axi.rresp_q[1]_reg]/D] -scenes fast -digits 1 >> $report_file
 puts [exec cat $report_file]
 if {$violations > 0} {
-  utl::error FLW 122 "detailed route left $violations violations after ECO 1"
+  utl::error FLW 152 "detailed route left $violations violations after ECO 1"
 }

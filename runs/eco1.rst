@@ -35,14 +35,19 @@ back through combinational cells to register outputs. The stage
 
 #. The cones' cells are created under the patched netlist's names with an
    ``eco1_`` prefix, and the two registers take their D from them.
+#. With every start cell locked, each new cell's target is the mean of its
+   loads, taken from the registers back towards the leaves. The cell goes
+   to the nearest sites in a row that are free, with two free sites on
+   either side, and where no other net's M2 wire or via crosses the cell or
+   the site beside it on either side (review row R39). The stage places the
+   cells itself, checks that no start cell moved, and runs
+   ``check_placement``.
 #. A leaf is found by its register's name. Its new loads join the net of
-   that register or of a buffer behind it, the one whose driver lies
-   nearest to them (review row R38).
+   that register or of a buffer behind it: of the nets whose driver lies
+   within 5 um of the nearest driver to them, the one with the fewest pins
+   (review rows R38 and R39).
 #. The old cones are swept back to the first cell that drives another load.
-#. Each new cell starts at the mean of its loads, but below the four rows
-   under the north pins, and is legalized with every start cell locked and
-   a padding of two sites on each side.
-#. The 41 nets of the start database whose pins changed lose their wires,
+#. The 42 nets of the start database whose pins changed lose their wires,
    global routing runs incrementally, and the detailed router routes the
    changed and new nets among the others' wires.
 #. Parasitics are extracted, and repair runs with the frozen ECO stage's
@@ -65,11 +70,20 @@ figure                     plan   what it counts
 ``cells_removed``          7      ``_52000_``, ``_52002_`` to ``_52006_``,
                                   ``_52022_``, which drove only the old cones
 ``cells_moved``            0      every start cell is locked
-``nets_rerouted``          135    87 new nets, the 7 nets of the removed cells,
-                                  and 41 nets of the start database whose pins
-                                  change: 29 that the new cones load and 12
-                                  that lose a load to the sweep
+``nets_rerouted``          136    87 new nets, the 7 nets of the removed cells,
+                                  and 42 nets of the start database whose pins
+                                  change: 29 that the new cones load and 13
+                                  that lose a load to the sweep or to the
+                                  registers' new D inputs
 =========================  =====  =============================================
+
+The 42 start nets, as the stage's edit lists them before it routes::
+
+  _00031_ _00032_ _00033_ _00034_ _00035_ _00036_ _00037_ _00038_ _00070_
+  _00071_ _00072_ _00073_ _00074_ _00075_ _00076_ _00077_ _00081_ _00082_
+  _00083_ _00084_ _00085_ _00088_ _00089_ _00091_ _07592_ _28679_ _28682_
+  _28685_ _28686_ _28694_ _28695_ _28707_ _29569_ net1168 net1609 net1610
+  net2003 net2004 net2007 net2638 u_regs.read_entry[4] u_regs.write_entry[4]
 
 The cones hold 19 INVx1, 18 BUFx2, 7 NAND2x1, 6 OR3x1, 5 each of AND2x2,
 AND4x1 and NOR2x1, 4 each of AND3x1 and OA21x2, 3 AO21x1, 2 OA211x2, and one
@@ -86,8 +100,11 @@ and 42 of the start database). That count left out the 7 nets that go with
 the removed cells, and the stage as committed in 61fe2a5 counts 41 start
 nets whose pins change. Trial eco1-2 showed that sign-off counts every new
 and removed net and every start net whose wiring differs, and the plan was
-corrected to 135 from the netlist counts above (commit 61fe2a5), before the
-release run.
+corrected to 135 from the netlist counts (commit 61fe2a5), before the
+first release run (at 1846ded). The leaf rule of trial eco1-14 joins other
+leaf nets, so that 42 start nets change pins; the plan was restated as 136
+from the stage's edit list above in commit 253f241, before the sign-off
+runs of that stage (eco1-18 with ``--record``, then the release run).
 
 Trials
 ------
@@ -124,8 +141,16 @@ eco1-12    as eco1-10, no cell started in the four rows      0 violations after 
            under the north pins, 64 passes                   neighbours routed again; adopted
 eco1-13    as eco1-12, padding of four sites                 two neighbours routed again
 eco1-14    as eco1-13, a leaf joins the least-loaded net     one neighbour (``_10499_``) routed again;
-           whose driver lies within 5 um of the nearest      after the release run, not adopted
-=========  ================================================  ==========================================
+           whose driver lies within 5 um of the nearest      after the first release run, not adopted
+eco1-15    as eco1-14, no cell started in the eight rows     0 violations after three passes; one
+           under the north pins                              neighbour (``_20732_``) given a patch
+eco1-16    as eco1-14, each cell on the nearest sites that   four neighbours routed again in the
+           no other net's M2 wiring crosses, no padding      fourth pass
+eco1-17    as eco1-16, two free sites on either side         0 violations after three passes; no
+                                                             start net outside the plan changed
+eco1-18    eco1-17 as committed (253f241), start cells       0 violations after four passes; no
+           locked before the placement; sign-off with        start net outside the plan changed;
+           ``--record``                                      SIGNOFF PASS; adopted
 =========  ================================================  ==========================================
 
 In eco1-1, ``u_reset.core_run_q_reg`` drove the two new loads at the AXI
@@ -198,6 +223,35 @@ padding of four sites (eco1-13) two neighbours still moved, and with each
 leaf on the least-loaded net whose driver lies within 5 um of the nearest
 (eco1-14, 42 start nets with changed pins, so a plan of 136) only
 ``_10499_`` did. Neither was taken into a release.
+
+In eco1-14 the router's third pass left four violations, all at y 99 to
+100.5 um: a short on M2 between a new net and ``_10499_``, and spacing and
+shorts against the supply on M3 and M4; the fourth pass cleared them by
+routing ``_10499_`` again. A map of release 1.3's DEF over the slave region
+shows why the top rows are hard: in the seven rows from y 99.9 to 101.5 um
+another net's M2 wire crosses nearly every free site (pin, clock and slave
+wires), while below y 99.6 um most free sites have none. With no cell
+started in the eight rows under the pins (eco1-15) the router left nine
+violations after its second pass, still at y 99.7 to 100.6 um where the
+changed nets reach the registers under the pins, and cleared them in its
+third without moving those nets; but ``_20732_``, at x 15.9, y 89.3 um,
+0.13 um from a new M2 wire of ``net2004``, came out with an added patch
+shape, which counts as a change of its wiring.
+
+The stage therefore places the new cells itself, on sites that other nets'
+M2 wiring leaves free. Without padding (eco1-16) the fourth pass routed four
+nets again beside cells that stood against their neighbours. With two free
+sites on either side (eco1-17) the router finished in three passes (215, 3
+and 0 violations), and a comparison of every net's wiring in the two DEFs
+found the 42 planned start nets changed and no other. The committed stage
+(eco1-18) differs from eco1-17 only in that it locks the start cells before
+it places the new ones rather than after the sweep; the router then took
+four passes (337, 15, 5, 0 violations), which was not traced further, and
+again changed no start net outside the plan. Sign-off with ``--record`` on
+eco1-18 read ``cells_added=87 cells_removed=7 cells_resized=0 cells_moved=0
+nets_rerouted=136``, SIGNOFF PASS. That two router histories kept the other
+wires is evidence, not a guarantee: another patch or another thread count
+can need the same search again.
 
 Result
 ------
