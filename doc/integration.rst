@@ -204,20 +204,20 @@ Clock figures of run release-1.4, in ps unless marked:
 ==========================================================  ===================  ===================
 figure                                                      SS                   FF
 ==========================================================  ===================  ===================
-``clk`` mean arrival at the port registers                  271.5                164.9
+``clk`` mean arrival at the port registers                  271.6                164.9
 ``axi_clk`` mean arrival at the port registers              285.6                169.8
 ``clk`` port registers, largest distance from the mean      34.1                 24.2
 ``axi_clk`` port registers, largest distance from the mean  31.7                 18.1
 ``clk`` all registers, least, mean and most                 266.3, 290.8, 331.7  155.1, 176.3, 204.7
-``axi_clk`` all registers, least, mean and most             268.0, 306.6, 343.0  157.5, 181.8, 203.1
+``axi_clk`` all registers, least, mean and most             268.0, 306.6, 342.7  157.5, 181.8, 203.0
 ``clk`` at the SRAM clock pins (early tap), least           118.4                67.7
 Liberty clock tree path of ``clk``, min and max (rise)      101.5, 292.2         62.7, 186.3
-Liberty clock tree path of ``axi_clk``, min and max (rise)  240.3, 322.0         142.4, 191.1
+Liberty clock tree path of ``axi_clk``, min and max (rise)  240.3, 321.7         142.4, 191.0
 BUFx4 driver into the ``clk`` pin                           19.1                 9.4
 BUFx4 driver into the ``axi_clk`` pin                       1.4                  0.7
-``axi_clk`` later than ``clk``, at most                     77.3                 37.9
+``axi_clk`` later than ``clk``, at most                     77.7                 38.1
 ``axi_clk`` earlier than ``clk``, at most                   82.7                 31.0
-setup slack between the domains, worst                      137.1                519.8
+setup slack between the domains, worst                      137.1                517.2
 ``clk`` pin capacitance (fF)                                12.7                 13.1
 largest other input capacitance (fF)                        0.9                  1.1
 ==========================================================  ===================  ===================
@@ -350,7 +350,7 @@ corner  model  load      delay            transition
 SS      early  4 fF      +0.0690          -0.4760
 SS      early  1 fF      +0.0050          -0.1139
 SS      late   4 fF      +0.0688          -0.4695
-SS      late   1 fF      +0.0051          -0.1146
+SS      late   1 fF      +0.0050          -0.1146
 FF      early  4 fF      +0.0794          -0.2665
 FF      early  1 fF      +0.0050          -0.0698
 FF      late   4 fF      +0.0795          -0.2685
@@ -390,7 +390,7 @@ client inputs ``c0_ c1_``                    21.8     12.6     21.9      12.7
 mapper requests ``m0_req m1_req``            21.8     12.9     21.7      12.9
 AXI inputs ``s_axi_``                        29.2     16.1     23.8      13.4
 ``rst_n`` and ``axi_rst_n``                  18.2     10.3     18.4      10.4
-``scan_in``                                  24.7     14.2     25.2      14.6
+``scan_in``                                  24.7     14.0     25.2      14.4
 mapper outputs                               18.5     11.0     17.6      10.7
 AXI outputs                                  23.0     12.8     22.3      12.3
 ``scan_out``                                 28.6     17.3     27.7      16.8

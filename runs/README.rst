@@ -473,7 +473,7 @@ that gives the figure was not reached.
      - 0 router
      - \-
      - `eco1 <eco1.rst>`_
-   * - release-1.4
+   * - release-1.4 first candidate
      - 1846ded
      - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean clone
        and ``make handoff``: ``txc`` SIGNOFF PASS, ``txc_eco1`` SIGNOFF
@@ -483,6 +483,44 @@ that gives the figure was not reached.
      - +48.7 / +48.4
      - 0
      - +10.3 / +11.9 SS, +6.1 FF
+     - 0
+     - 0 router; DRC 0 on 51 windows, both databases
+     - 37,714 / 37,794 placed cells
+     - `release-1.4 <release-1.4.rst>`_
+   * - eco1-15 to eco1-17
+     - uncommitted, after c60b528
+     - no cell in the eight rows under the pins: one neighbour given a
+       patch; cells on sites free of other nets' M2 wiring: four
+       neighbours routed again without padding, none with two free sites
+       either side
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router
+     - \-
+     - `eco1 <eco1.rst>`_
+   * - eco1-18
+     - 253f241
+     - the stage of eco1-17 as committed; GDS and sign-off of
+       ``txc_eco1`` with ``--record``: SIGNOFF PASS, ``nets_rerouted`` 136
+       as planned; own checks pass
+     - +48.7
+     - 0
+     - +9.8 SS, +6.1 FF (sign-off)
+     - \-
+     - 0 router; DRC 0 on 51 windows
+     - 37,794 placed cells
+     - `eco1 <eco1.rst>`_
+   * - release-1.4
+     - 4fb7731
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean clone
+       and ``make handoff``: SIGNOFF PASS at ``txc`` and at ``txc_eco1``;
+       own checks pass on both with no listed bus plan miss; read-back
+       pass at 4 fF and 1 fF
+     - +48.7 / +48.7
+     - 0
+     - +10.3 / +9.8 SS, +6.1 FF
      - 0
      - 0 router; DRC 0 on 51 windows, both databases
      - 37,714 / 37,794 placed cells

@@ -148,9 +148,9 @@ eco1-16    as eco1-14, each cell on the nearest sites that   four neighbours rou
            no other net's M2 wiring crosses, no padding      fourth pass
 eco1-17    as eco1-16, two free sites on either side         0 violations after three passes; no
                                                              start net outside the plan changed
-eco1-18    eco1-17 as committed (253f241), start cells       0 violations after four passes; no
-           locked before the placement; sign-off with        start net outside the plan changed;
-           ``--record``                                      SIGNOFF PASS; adopted
+eco1-18    eco1-17 as committed (253f241), start cells       0 violations after three passes, wiring
+           locked before the placement; sign-off with        as eco1-17's; SIGNOFF PASS; adopted
+           ``--record``
 =========  ================================================  ==========================================
 
 In eco1-1, ``u_reset.core_run_q_reg`` drove the two new loads at the AXI
@@ -245,19 +245,19 @@ sites on either side (eco1-17) the router finished in three passes (215, 3
 and 0 violations), and a comparison of every net's wiring in the two DEFs
 found the 42 planned start nets changed and no other. The committed stage
 (eco1-18) differs from eco1-17 only in that it locks the start cells before
-it places the new ones rather than after the sweep; the router then took
-four passes (337, 15, 5, 0 violations), which was not traced further, and
-again changed no start net outside the plan. Sign-off with ``--record`` on
-eco1-18 read ``cells_added=87 cells_removed=7 cells_resized=0 cells_moved=0
-nets_rerouted=136``, SIGNOFF PASS. That two router histories kept the other
-wires is evidence, not a guarantee: another patch or another thread count
-can need the same search again.
+it places the new ones rather than after the sweep, and unlocks them by
+name, since the sweep removes seven of them; its router took the same three
+passes, and its final wiring equals eco1-17's. Sign-off with ``--record``
+on eco1-18 read ``cells_added=87 cells_removed=7 cells_resized=0
+cells_moved=0 nets_rerouted=136``, SIGNOFF PASS. A result that keeps every
+other wire is one router history, not a guarantee: another patch or another
+thread count can need the same search again.
 
 Result
 ------
 
 The release run (record *Release 1.4*) built the ECO from a clean clone at
-1846ded, and its final DEF and netlist equal those of run eco1-12. Its
+4fb7731, and its final DEF and netlist equal those of run eco1-18. Its
 figures against the plan:
 
 =====================  =====  =======  =========================================
@@ -267,42 +267,42 @@ figure                 plan   release  note
 ``cells_removed``      7      7        the seven listed under ``frozen.except``
 ``cells_resized``      \-     0
 ``cells_moved``        0      0
-``nets_rerouted``      135    138      ``net1559``, ``net2003`` and
-                                       ``u_counters0.g_counter[1].u_gate.enable``
-                                       moved by the router; listed in
-                                       ``signoff/pending``
+``nets_rerouted``      136    136      the first candidate (1846ded) read 138
+                                       against its plan of 135
 =====================  =====  =======  =========================================
 
 ``frozen`` passed all seven items (ports, pins, pin order, outline, clock
-tree and placement unchanged, no unused ``except`` name). The repair after
-routing changed nothing. The picture ``runs/release-1.4/axi_region.png``
-shows the new cells in two groups, beside ``u_axi.bresp_q[1]_reg`` (x 16 um)
-and ``u_axi.rresp_q[1]_reg`` (x 48 um) below the north pins, one cell of
-both cones between them, and the routed leaf nets from the address registers
-at y 80 to 90 um.
+tree and placement unchanged, no unused ``except`` name), and ``goals`` all
+eleven. The repair after routing changed nothing. The picture
+``runs/release-1.4/axi_region.png`` shows the new cells in two groups,
+beside ``u_axi.bresp_q[1]_reg`` (x 16 um) and ``u_axi.rresp_q[1]_reg`` (x 48
+um), set in short columns of sites that other nets' M2 wiring leaves free,
+below the rows under the north pins, at most 4.9 um from their targets, and
+the routed leaf nets from the address registers at y 80 to 90 um. The first
+candidate's cells, packed under the pins, are in
+``runs/release-1.4/axi_region_first_candidate.png``.
 
-Worst paths of the new logic in the flow's report of the ECO stage: at SS
-from ``u_reset.core_run_q_reg`` (``clk``) through five new cells into each
-response register (``axi_clk``), +397 and +416 ps of setup; at FF the
-registers' own hold loops, +43 and +59 ps.
+Worst paths of the new logic in the ECO stage's report: at SS from
+``u_reset.core_run_q_reg`` (``clk``) through five new cells into each
+response register (``axi_clk``), +404.5 and +431.0 ps of setup; at FF the
+registers' own hold loops, +41.4 and +54.2 ps.
 
 Before and after, sign-off's figures of the release run:
 
 ============================  ===================  ===================
 figure                        release 1.3          ECO 1
 ============================  ===================  ===================
-setup, SS / FF                +48.7 / +320.3 ps    +48.4 / +320.4 ps
-hold, SS / FF                 +10.3 / +6.1 ps      +11.9 / +6.1 ps
+setup, SS / FF                +48.7 / +320.3 ps    +48.7 / +320.3 ps
+hold, SS / FF                 +10.3 / +6.1 ps      +9.8 / +6.1 ps
 SRAM input hold, SS / FF      +105.9 / +34.0 ps    +105.9 / +34.0 ps
 ``clk`` port skew             33.9 ps              34.1 ps
 IR drop, VDD / VSS            1.50 / 1.17%         1.50 / 1.17%
 placed cells                  37,714               37,794
-wire length                   426,523 um           427,370 um
+wire length                   426,523 um           427,326 um
 power at TT                   69.3 mW              69.3 mW
 ============================  ===================  ===================
 
 The ECO keeps release 1.3's bounds: setup at SS above +25 ps, hold not
 negative, SRAM input hold above 25 ps, ``clk`` port registers within 50 ps
 of their mean and IR drop under 3% a rail. Not run: DRC seeds beyond the
-release run's 51 windows on the ECO's layout, and a search for a placement
-of the new cells that routes without moving any other wire.
+release run's 51 windows on the ECO's layout.
