@@ -175,7 +175,8 @@ offset                     access  reset         fields
 0x00C ``PARITY_INJECT``    RW      0             [p] write 1: invert the parity of the
                                                  next entry written on port p; reads 1
                                                  until that entry is written. Write 1
-                                                 again only once the bit reads 0.
+                                                 again only once the bit reads 0. A
+                                                 write of 0 leaves the bit unchanged.
 0x010 ``P0_THRESHOLD``     RW      0x00A0_0060   [8:0] ``LOW``, [24:16] ``HIGH``
 0x014 ``P0_START``         RW      0x80          [8:0] ``START``
 0x018 ``P0_STATUS``        RO      0             [8:0] level, [16] started (core clock)
@@ -253,13 +254,15 @@ Counters
 
 Each port has nine 32-bit counters at 0x400 + 64p + 4k. They wrap, and are
 cleared only by ``rst_n``. A counter read returns the count as it stood at most
-four ``clk`` cycles before the read; after eight idle cycles it is exact.
+four ``clk`` cycles before the read; after eight idle cycles it is exact. A
+status read returns the level and started bit as they stood at most four
+``clk`` cycles before the read.
 
 An event is counted at the edge that loads it into the register of its own
-stage (listed below), provided the port still runs after that edge. Work that a
-clear discards is therefore never counted: a block, request or entry loaded at
-the first edge of a clear (edge k+1 for ``rst_n``, c+1 for ``PORT_ENABLE``) or
-later leaves no count.
+stage (listed below), provided the port still runs after that edge. Work loaded
+before the first edge of a clear is counted even when the clear discards it. A
+block, request or entry loaded at the first edge of a clear (edge k+1 for
+``rst_n``, c+1 for ``PORT_ENABLE``) or later leaves no count.
 
 ===  ====================  ============================================  ======================
 k    counter               counts                                        stage
@@ -296,10 +299,10 @@ Responses are OKAY, except in two cases, which both answer SLVERR:
 
 * an unmapped address, at any time (release 1.4 on);
 * a counter or status register (those on the core clock) while the core is
-  held in reset. Such a read returns zero data.
+  held in reset, on a read or a write. Such a read returns zero data.
 
-A write to a read-only register is ignored and answers OKAY. ``addr[1:0]`` and
-``WSTRB`` play no part in the response.
+Otherwise, a write to a read-only register is ignored and answers OKAY.
+``addr[1:0]`` and ``WSTRB`` play no part in the response.
 
 Where requests meet
 -------------------
@@ -360,12 +363,13 @@ two consecutive ``axi_clk`` edges.
 
 ``PORT_ENABLE``
   A port whose enable bit is 0 is held cleared as by ``rst_n`` (frame state,
-  descrambler history, fill run, skid register, partial group, buffer counts,
-  start condition, read stations and output register), but its counters keep
-  their values. If the write that sets the bit takes effect at the ``axi_clk``
-  edge that is ``clk`` edge c, the port takes in client blocks and requests from
-  edge c+2. If a write clears the bit at edge c, blocks and requests captured
-  from edge c+1 on are discarded and the port is cleared from edge c+2.
+  the mode bits, descrambler history, fill run, skid register, partial group,
+  buffer counts, start condition, read stations and output register), but its
+  counters keep their values. If the write that sets the bit takes effect at
+  the ``axi_clk`` edge that is ``clk`` edge c, the port takes in client blocks
+  and requests from edge c+2. If a write clears the bit at edge c, blocks and
+  requests captured from edge c+1 on are discarded and the port is cleared from
+  edge c+2.
 
 After a port is cleared, the first valid client cycle only loads the
 descrambler's history from ``blk0``: that block is given class ERROR, while

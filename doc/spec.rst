@@ -78,7 +78,8 @@ Modes
   At edge n+2 the engine registers two mode bits from that station:
   ``delete_mode`` when the level is above ``HIGH`` and ``insert_mode`` when it
   is below ``LOW``. The decision registered at edge n+3 uses them. A decision
-  therefore sees the level of three edges earlier.
+  therefore sees the level of three edges earlier. Both are 0 while the port
+  is cleared.
 
 Frame state
   SOF and DATA blocks set ``in_frame``; EOF and FILL blocks clear it; FLOW,
