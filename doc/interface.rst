@@ -262,7 +262,8 @@ An event is counted at the edge that loads it into the register of its own
 stage (listed below), provided the port still runs after that edge. Work loaded
 before the first edge of a clear is counted even when the clear discards it. A
 block, request or entry loaded at the first edge of a clear (edge k+1 for
-``rst_n``, c+1 for ``PORT_ENABLE``) or later leaves no count.
+``rst_n``, c+1 for ``PORT_ENABLE``, the ``clk`` edge after edge j for
+``axi_rst_n``) or later leaves no count.
 
 ===  ====================  ============================================  ======================
 k    counter               counts                                        stage
@@ -358,8 +359,10 @@ two consecutive ``axi_clk`` edges.
   captures it high again. The ready outputs are low, and ``BVALID`` and
   ``RVALID`` are low, from edge j+1 to s+1. The registers take their reset
   values at edges j+2 to s+1, so every table entry is disabled and both ports
-  are disabled; the data path sees these values from the next ``clk`` edge. The
-  first AXI handshake is possible at edge s+2.
+  are disabled. Both ports stop as if ``PORT_ENABLE`` were cleared at edge j:
+  client blocks and requests captured from the ``clk`` edge after edge j on
+  are discarded, and both ports are cleared from edge j+1 on, until a write
+  enables them again. The first AXI handshake is possible at edge s+2.
 
 ``PORT_ENABLE``
   A port whose enable bit is 0 is held cleared as by ``rst_n`` (frame state,

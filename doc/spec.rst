@@ -183,11 +183,16 @@ Resets
 ~~~~~~
 
 Scan flops have no asynchronous reset, so both resets are synchronous. Each
-passes through two register stages of its own clock; the second stage of
-``rst_n`` is combined with each port's enable into a per-port run bit. Every
-port takes its accept condition from that last stage, and the first accepting
-edge after each reset is given in the interface document. The minimum length of
-two cycles of the reset's own clock covers the two stages.
+passes through two register stages of its own clock. The second stage of
+``rst_n``, both stages of ``axi_rst_n`` and each port's enable are combined
+into a per-port run bit, so that no port runs while the registers behind it
+are in reset. A port stops taking in work at the ``clk`` edge after the first
+``axi_clk`` edge j that captures ``axi_rst_n`` low, is cleared from ``axi_clk``
+edge j+1, and stays cleared until a write enables it again, since the register
+reset clears ``PORT_ENABLE``. Every port takes its accept condition from that
+run bit, and the first accepting edge after each reset is given in the
+interface document. The minimum length of two cycles of the reset's own clock
+covers the two stages.
 
 Latency plan
 ------------
