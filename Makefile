@@ -19,16 +19,16 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 FLOW_DIR := build/flow
 
-# make handoff hands off ECO 1's database, laid out as the flow's folder;
-# HANDOFF_FROM=txc hands off release 1.3's
-HANDOFF_FROM ?= eco1
+# make handoff hands off ECO 2's database, laid out as the flow's folder;
+# HANDOFF_FROM=eco1 hands off ECO 1's and HANDOFF_FROM=txc release 1.3's
+HANDOFF_FROM ?= eco2
 ifneq ($(filter handoff handoff-files,$(MAKECMDGOALS)),)
-ifeq ($(HANDOFF_FROM),eco1)
+ifneq ($(filter eco1 eco2,$(HANDOFF_FROM)),)
 HANDOFF_OF_ECO := 1
-override FLOW_DIR := build/eco1
-override OWN_CHECK_DIR := build/eco1/own_checks
-SIGNOFF_CONFIG := signoff/txc_eco1.toml
-SIGNOFF_REPORT := build/signoff/txc_eco1/report.json
+override FLOW_DIR := build/$(HANDOFF_FROM)
+override OWN_CHECK_DIR := build/$(HANDOFF_FROM)/own_checks
+SIGNOFF_CONFIG := signoff/txc_$(HANDOFF_FROM).toml
+SIGNOFF_REPORT := build/signoff/txc_$(HANDOFF_FROM)/report.json
 endif
 endif
 LOG_DIR := $(FLOW_DIR)/logs
@@ -187,29 +187,34 @@ include flow/own_checks.mk
 include flow/handoff.mk
 ifndef HANDOFF_OF_ECO
 include eco/eco.mk
+include eco/eco2.mk
 endif
 
-# Every stage from this checkout and ECO 1 on its final database, then the
-# whole sign-off run and the project's own checks on both final databases,
-# the two databases side by side. All of them run; any failure fails the
-# target. SIGNOFF_ARGS=--release makes it the release run. Sign-off runs
+# Every stage from this checkout, ECO 1 on its final database and ECO 2 on
+# ECO 1's, then the whole sign-off run and the project's own checks on the
+# three final databases, side by side. All of them run; any failure fails
+# the target. SIGNOFF_ARGS=--release makes it the release run. Sign-off runs
 # without this make's settings in its environment: the planted faults run
 # make in a copy, where an inherited DIE_OUTLINE would hide a changed
 # default.
 FINAL_CHECKS := OWN_CHECK_ODB=$(FLOW_DIR)/final/txc.odb FOUR_STATE_NETLIST=$(FLOW_DIR)/final/txc.v \
   BUS_PLAN_ODB=$(FLOW_DIR)/final/txc.odb
 SIGNOFF_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(foreach setting,$(FLOW_SETTINGS),-u $(setting))
-ECO_SIGNOFF_THREADS ?= 7
-signoff: final views eco1
+TXC_SIGNOFF_THREADS ?= 6
+ECO_SIGNOFF_THREADS ?= 4
+signoff: final views eco1 eco2
 	@status=0; \
 	$(MAKE) pin-order $(FINAL_CHECKS) || status=1; \
 	$(MAKE) pin-order $(ECO_CHECKS) || status=1; \
-	{ $(SIGNOFF_ENV) signoff run signoff/txc.toml -j $(THREADS) $(SIGNOFF_ARGS) || echo "signoff: txc failed"; \
+	$(MAKE) pin-order $(ECO2_CHECKS) || status=1; \
+	{ $(SIGNOFF_ENV) signoff run signoff/txc.toml -j $(TXC_SIGNOFF_THREADS) $(SIGNOFF_ARGS) || echo "signoff: txc failed"; \
 	  $(MAKE) -k own-checks $(FINAL_CHECKS) || echo "signoff: own checks of txc failed"; } > build/signoff_txc.log 2>&1 & \
 	{ $(SIGNOFF_ENV) signoff run signoff/txc_eco1.toml -j $(ECO_SIGNOFF_THREADS) $(SIGNOFF_ARGS) || echo "signoff: txc_eco1 failed"; \
 	  $(MAKE) -k own-checks $(ECO_CHECKS) || echo "signoff: own checks of txc_eco1 failed"; } > build/signoff_txc_eco1.log 2>&1 & \
+	{ $(SIGNOFF_ENV) signoff run signoff/txc_eco2.toml -j $(ECO_SIGNOFF_THREADS) $(SIGNOFF_ARGS) || echo "signoff: txc_eco2 failed"; \
+	  $(MAKE) -k own-checks $(ECO2_CHECKS) || echo "signoff: own checks of txc_eco2 failed"; } > build/signoff_txc_eco2.log 2>&1 & \
 	wait; \
-	for level in txc txc_eco1; do \
+	for level in txc txc_eco1 txc_eco2; do \
 	  echo "==== $$level"; cat build/signoff_$$level.log; \
 	  if grep -q "^signoff: .* failed$$" build/signoff_$$level.log; then status=1; fi; \
 	done; \
