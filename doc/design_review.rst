@@ -14,7 +14,10 @@ Rows R33 to R39 are the hazards of ECO 1 (unmapped addresses answer SLVERR,
 release 1.4), each worked as a failing case against the patched RTL or the
 ECO on release 1.3's database. The patched testbench runs ``+test=unmapped``
 beside the locked runs, whose ``+test=axi`` then expects SLVERR on its
-unmapped list.
+unmapped list. Rows R40 and R41 are faults of release 1.4, a port that runs
+while the register side is in reset and a write latency figure measured
+without full-rate deletion, and R42 a hazard of the ECO on its database; each
+was shown by a failing case, and ECO 2 (release 1.5) closes them.
 Every row names the testbench run (``+test=NAME``) or the flow run that covers
 it. A row whose cover is a sign-off check that has not yet run is marked open.
 
@@ -444,3 +447,43 @@ it. A row whose cover is a sign-off check that has not yet run is marked open.
      - ``frozen`` and the ``nets_rerouted`` goal of ``txc_eco1``: 136 as
        planned, SIGNOFF PASS (run eco1-18; release run in record
        *Release 1.4*)
+   * - R40
+     - Both resets at their minimum lengths in mid-traffic, ``rst_n``
+       captured low at the ``axi_clk`` edge that first captures ``axi_rst_n``
+       low or one ``clk`` edge before it. The run bit took only the second
+       ``rst_n`` stage and ``PORT_ENABLE``, which keeps its old value until
+       ``axi_clk`` edge j+2, so each port ran for one or two edges after core
+       reset on its old enable and thresholds and counted the work:
+       ``BLOCKS_IN`` read 2 or 4 after both resets, where the counters must
+       read 0. From a random or all-ones power-up state the same happened
+       with the power-up enable. The model had the same fault, so
+       ``min_reset`` passed.
+     - serious
+     - The run bit also takes both ``axi_rst_n`` stages, so a port stops at
+       the ``clk`` edge after j and is cleared from j+1 (ECO 2).
+     - ``+test=reset_pair`` (offsets -1 to +3 in mid-traffic, and from
+       power-up in traffic under gate-level simulation's random and all-ones
+       starts); planted fault ``eco2_port_run``
+   * - R41
+     - The write latency figure came from a window in which the level stayed
+       near 0, so no fill was deleted at full rate, while the exit criteria
+       ask for the latency with fill deleted and inserted at full rate on
+       both ports.
+     - moderate
+     - The window switches its thresholds between 0 and 1 every 100 cycles,
+       so both ports delete and insert at full rate in it, and the
+       full-rate counts are checked on the window itself.
+     - ``+test=workload`` (at least 50 full-rate cycles of each kind on each
+       port inside the window); planted fault ``eco2_latency_window``
+   * - R42
+     - ECO 2's new OR3 loads the ``axi_rst_n`` stage, whose output also
+       drives the port buffer of scan chain 31. The stage's leaf rule took
+       that port's net as the least loaded candidate (trial eco2-1), and on
+       the stage's own net the new load 86.6 um away broke the slew limit,
+       after which the repair routed a clock net again (trial eco2-2).
+     - serious
+     - A port's net is never a candidate, and the buffer that synthesis put
+       on the stage is copied and placed beside the register, which then
+       drives a short wire.
+     - ECO stage of release 1.5 (record *ECO 2*): no slew violation, no
+       repair, ``frozen`` and the goals of ``txc_eco2``

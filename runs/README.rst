@@ -525,3 +525,28 @@ that gives the figure was not reached.
      - 0 router; DRC 0 on 51 windows, both databases
      - 37,714 / 37,794 placed cells
      - `release-1.4 <release-1.4.rst>`_
+   * - eco2-1 to eco2-4
+     - uncommitted, after def1f9b
+     - ECO 2's stage on ECO 1's database: a new load joined a port's net;
+       then 5 slew violations on the ``axi_rst_n`` stage's own net and a
+       repair that routed a clock net again; then the cone buffer dropped
+       or placed by rules that trials 3 and 4 stopped after placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router (eco2-2)
+     - \-
+     - `eco2 <eco2.rst>`_
+   * - eco2-5
+     - e66a7c3
+     - ECO 2's stage as committed; GDS and sign-off of ``txc_eco2`` with
+       ``--record``: SIGNOFF PASS, ``cells_added`` 4, ``cells_removed`` 2,
+       ``nets_rerouted`` 11 as planned; own checks pass
+     - +48.7
+     - 0
+     - +9.8 SS, +6.1 FF (sign-off)
+     - \-
+     - 0 router; DRC 0 on 51 windows
+     - 37,796 placed cells
+     - `eco2 <eco2.rst>`_
