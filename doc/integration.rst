@@ -6,17 +6,18 @@ one instance for each pair of 128GFC clients on the 800G line. An instance
 takes its two clients on the west edge and serves the OTN mapper on the east
 edge. Its register interface, scan, clock and reset pins are on the north
 edge. Port and register behaviour is given in *Bastidon-TXC interface*, and the
-design behind it in *Bastidon-TXC specification*. Release 1.4 is ECO 1 on
-release 1.3's layout: an unmapped register address answers SLVERR
-(*Bastidon-TXC interface*, section Registers), and the ports, pins, pin
-order, outline and clock tree are release 1.3's.
+design behind it in *Bastidon-TXC specification*. Release 1.5 is ECO 2 on
+ECO 1's layout, which is itself ECO 1 on release 1.3's: an unmapped register
+address answers SLVERR (*Bastidon-TXC interface*, section Registers), and
+both ports stop while the register side is in reset (section Resets and
+enables). The ports, pins, pin order, outline and clock tree are release
+1.3's.
 
 Figures that a new run of the block can change are kept in the tables below,
 each named with the run that gave it. The power pin, edge distance, clock,
-power, scan chain, SRAM slack and margin tables are those of ECO 1's
-layout, which release 1.4 hands off (run release-1.4, record *Release 1.4*),
-written by ``make
-handoff`` into ``build/handoff/integration_figures.rst``. The read-back
+power, scan chain, SRAM slack and margin tables are those of ECO 2's
+layout, which release 1.5 hands off (run release-1.5, record *Release 1.5*),
+written by ``make handoff`` into ``build/handoff/integration_figures.rst``. The read-back
 table comes from the same run. SS is 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C.
 
 Outline and placement
@@ -94,7 +95,7 @@ core from south to north. The grid script places them from the core outline, so
 they stay where they are while the outline is frozen. Each pin is the whole of
 its strap.
 
-Power pins of run release-1.4, as they stand in the final database:
+Power pins of run release-1.5, as they stand in the final database:
 
 ===  =====  ======  ==========  =================  ================
 net  layer  straps  width (um)  west edges x (um)  span y (um)
@@ -127,7 +128,7 @@ Pad, which the chip's grid needs for the M9 pins.
 Inside the outline, cells, rows and supply shapes stand at least 0.79 um from
 the die edge, and only the signal pins reach it, so the block needs no
 placement halo of its own. The nearest of each kind in the final database of
-run release-1.4:
+run release-1.5:
 
 ==============================  ==========  =====  ===========
 objects                         least (um)  edge   nearest
@@ -199,7 +200,7 @@ the derates and from the pins. For ``clk`` their midpoint lies well away from th
 the port registers. Set the pins' insertion delay explicitly rather than
 balancing by those values.
 
-Clock figures of run release-1.4, in ps unless marked:
+Clock figures of run release-1.5, in ps unless marked:
 
 ==========================================================  ===================  ===================
 figure                                                      SS                   FF
@@ -216,7 +217,7 @@ Liberty clock tree path of ``axi_clk``, min and max (rise)  240.3, 321.7        
 BUFx4 driver into the ``clk`` pin                           19.1                 9.4
 BUFx4 driver into the ``axi_clk`` pin                       1.4                  0.7
 ``axi_clk`` later than ``clk``, at most                     77.7                 38.1
-``axi_clk`` earlier than ``clk``, at most                   82.7                 31.0
+``axi_clk`` earlier than ``clk``, at most                   82.7                 30.9
 setup slack between the domains, worst                      137.1                517.2
 ``clk`` pin capacitance (fF)                                12.7                 13.1
 largest other input capacitance (fF)                        0.9                  1.1
@@ -322,7 +323,7 @@ Even without derates an output's early arc can lie well before its late arc.
 The kit's cells give their inputs a capacitance range, and the timer takes
 its low end on early paths. ``s_axi_awready``, which comes from one register
 through an inverter and a buffer, therefore rises 26.8 ps sooner on its early
-path than on its late one at SS (run release-1.4, 4 fF).
+path than on its late one at SS (run release-1.5, 4 fF).
 
 ``make handoff`` reads each corner's pair of models back in a fresh session
 with ``read_liberty -min`` and ``-max`` and instantiates the cell under a
@@ -341,7 +342,7 @@ the reverse, also fails it. Note that OpenSTA, given an early model that
 lacks an arc of the late one, only warns (STA-1111) and times the early side
 on the late arc.
 
-Read-back of run release-1.4, largest difference between model and block
+Read-back of run release-1.5, largest difference between model and block
 over all 1,234 clock-to-output arcs of a model, in ps:
 
 ======  =====  ========  ===============  ===============
@@ -374,7 +375,7 @@ The models still leave out the following, and the chip must make up for each.
   no arc and no capacitance, not as supply pins. The chip netlist must
   connect them to its supply nets and never to a signal.
 
-Margins of run release-1.4, in ps, from the read-back of ``make handoff``, which writes them to
+Margins of run release-1.5, in ps, from the read-back of ``make handoff``, which writes them to
 ``build/handoff/margins.rst``. Each figure is the block timed with its
 derates against the model, the worst of its group. A late margin adds to the
 late model's setup values, clock-to-output and maximum clock tree path. An
@@ -387,12 +388,12 @@ request row is the group's input figure.
 ports                                        late SS  late FF  early SS  early FF
 ===========================================  =======  =======  ========  ========
 client inputs ``c0_ c1_``                    21.8     12.6     21.9      12.7
-mapper requests ``m0_req m1_req``            21.8     12.9     21.7      12.9
+mapper requests ``m0_req m1_req``            21.5     12.7     21.4      12.7
 AXI inputs ``s_axi_``                        29.2     16.1     23.8      13.4
 ``rst_n`` and ``axi_rst_n``                  18.2     10.3     18.4      10.4
 ``scan_in``                                  24.7     14.0     25.2      14.4
-mapper outputs                               18.5     11.0     17.6      10.7
-AXI outputs                                  23.0     12.8     22.3      12.3
+mapper outputs                               18.5     11.0     17.6      10.5
+AXI outputs                                  22.7     12.8     22.0      12.2
 ``scan_out``                                 28.6     17.3     27.7      16.8
 clock tree paths of ``clk`` and ``axi_clk``  17.9     9.9      13.0      7.4
 ===========================================  =======  =======  ========  ========
@@ -416,14 +417,14 @@ Because the drop in the chip's grid and the drop in the block add, the chip's
 grid may drop no more than the share that the block leaves, measured at the
 worst of each instance's M9 pins with all three instances drawing current.
 
-Power and IR drop of one instance, run release-1.4:
+Power and IR drop of one instance, run release-1.5:
 
 ==================================  =======================================
 figure                              value
 ==================================  =======================================
-power at TT, functional workload    69.3 mW
-of which the 16 SRAMs               45.5 mW (2.85 to 2.85 mW each)
-current at 0.7 V                    99 mA
+power at TT, functional workload    68.2 mW
+of which the 16 SRAMs               45.5 mW (2.84 to 2.85 mW each)
+current at 0.7 V                    97 mA
 ``VDD`` drop in the block           1.50% (10.5 mV), at the SRAM of port 0,
                                     column 3
 ``VSS`` rise in the block           1.17% (8.2 mV), at the SRAM of port 0,
@@ -459,7 +460,7 @@ its scan input, and the functional timing and the equivalence checks were made
 with it low. Shift runs at 100 MHz with ``scan_en`` high. Capture runs with
 ``scan_en`` low, on the functional paths.
 
-Chains of run release-1.4, as traced and shifted on the final database:
+Chains of run release-1.5, as traced and shifted on the final database:
 
 ========  ===========  ==========  =========
 chains    clock        flops each  inverting
@@ -516,8 +517,8 @@ SRAM timing
   estimate. Every SRAM input keeps at least 25 ps of hold slack beyond the
   view at SS and at FF (*Bastidon-TXC specification*, section Sizes and
   margins), because the view gives no hold figure for either corner. In run
-  release-1.4 the worst hold path of ECO 1's database touches no SRAM. It is an entry
-  bit at FF, +6.1 ps, from ``u_port0.u_compactor.entry_blk_q[91]_reg`` to
+  release-1.5 the worst hold path of ECO 2's database touches no SRAM. It is
+  an entry bit at FF, +6.1 ps, from ``u_port0.u_compactor.entry_blk_q[91]_reg`` to
   ``u_port0.g_column[2].u_write.write_data_q[25]_reg/D``.
 
 Power
@@ -542,7 +543,7 @@ Antennas and parasitics
   The kit has no antenna rules, so no antenna check was made. One set of RC
   rules serves both corners, so the fast corner's wires are the slow corner's.
 
-Slack on the SRAM paths of run release-1.4, in ps, timed on the final
+Slack on the SRAM paths of run release-1.5, in ps, timed on the final
 database and its SPEF with the functional constraints. The hold slack into
 an SRAM is counted against the view alone, so the 25 ps margin is part of
 it.
@@ -550,7 +551,7 @@ it.
 ====================  =====  =====
 path                  SS     FF
 ====================  =====  =====
-setup into an SRAM    151.3  503.8
+setup into an SRAM    157.7  508.8
 hold into an SRAM     105.9  34.0
 setup out of an SRAM  603.2  671.0
 hold out of an SRAM   56.0   100.1

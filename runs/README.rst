@@ -550,3 +550,16 @@ that gives the figure was not reached.
      - 0 router; DRC 0 on 51 windows
      - 37,796 placed cells
      - `eco2 <eco2.rst>`_
+   * - release-1.5
+     - f6f8589
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean clone
+       and ``make handoff``: SIGNOFF PASS at ``txc``, ``txc_eco1`` and
+       ``txc_eco2``; own checks pass on the three with no listed bus plan
+       miss; read-back pass at 4 fF and 1 fF
+     - +48.7 / +48.7 / +48.7
+     - 0
+     - +10.3 / +9.8 / +9.8 SS, +6.1 FF
+     - 0
+     - 0 router; DRC 0 on 51 windows, each database
+     - 37,714 / 37,794 / 37,796 placed cells
+     - `release-1.5 <release-1.5.rst>`_

@@ -4,7 +4,7 @@ ECO 2
 ECO 2 stops both ports while the register side is in reset, so that no port
 takes in or counts work on an enable, table or thresholds that the register
 reset is about to clear (*Bastidon-TXC interface*, section Resets and
-enables; specification, section Resets). It also moves the testbench's write
+enables; *Bastidon-TXC specification*, section Resets). It also moves the testbench's write
 latency measurement into a window in which both ports delete and insert fill
 at full rate, as the exit criteria ask. It is made on ECO 1's final database,
 as ``make`` builds it from the frozen RTL, scripts and ECO 1's patches, and
@@ -24,15 +24,15 @@ them. The counters are cleared only by ``rst_n``, so such counts survive both
 resets. On ECO 1's RTL the new run below reads, after both resets at their
 minimum lengths in mid-traffic with every counter expected at 0:
 
-==============================  ============================================
-``rst_n``'s first low edge      counters left on each port
-==============================  ============================================
-one edge before ``axi_rst_n``'s  ``BLOCKS_IN`` 4, ``FILLS_INSERTED`` 2,
-                                 ``EMPTY_REQUESTS`` 1, ``PROTOCOL_ERRORS`` 1
-at ``axi_rst_n``'s               ``BLOCKS_IN`` 2, ``EMPTY_REQUESTS`` 1
-one to three edges after         0, but the port keeps serving entries until
-                                 the register reset clears its enable
-==============================  ============================================
+==================================  ============================================
+``rst_n``'s first low edge          counters left on each port
+==================================  ============================================
+one edge before ``axi_rst_n``'s     ``BLOCKS_IN`` 4, ``FILLS_INSERTED`` 2,
+                                    ``EMPTY_REQUESTS`` 1, ``PROTOCOL_ERRORS`` 1
+at ``axi_rst_n``'s                  ``BLOCKS_IN`` 2, ``EMPTY_REQUESTS`` 1
+one to three edges after            0, but the port keeps serving entries until
+                                    the register reset clears its enable
+==================================  ============================================
 
 These figures come from a scratch copy of the bench in which a failure does
 not end the run. From an all-ones start, the power-up part of the run reads
